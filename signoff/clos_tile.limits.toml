@@ -1,0 +1,24 @@
+kind = "block"
+kit = "asap7"
+cells = 54000
+
+[limits]
+ir_drop_pct = 0.6
+
+[timing]
+max_delay_ns = 0.888
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.888
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[routing]
+top_layer = "M6"
