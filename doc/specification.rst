@@ -263,11 +263,16 @@ In each iteration:
 4. Entry. The port sends its oldest waiting entry that requests the accepted
    uplink.
 
-The chosen entry becomes sent at the edge that ends the iteration. If
+An entry that becomes waiting at an edge, by a handshake or a loss, takes
+part in iteration 1 in the next cycle and in iteration 2 only from the cycle
+after that, so every flit passes iteration 1 of an allocation first. Its
+iteration 2 request vector is written as zero at that edge. The chosen entry
+becomes sent at the edge that ends the iteration. If
 iteration 1 of allocation n + 1 and iteration 2 of allocation n choose the same
 entry, the match of allocation n + 1 for that port is dropped, and its port
 and uplink are free again in its iteration 2. The round-robin pointers are
-registered as one-hot masks. A grant pointer moves past a port and an accept
+registered as one-hot masks, and reset to port 0 and uplink 0. Both iterations
+use the same pointers. A grant pointer moves past a port and an accept
 pointer past an uplink only on an accepted match in iteration 1, which is not
 dropped.
 
