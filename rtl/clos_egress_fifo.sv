@@ -100,8 +100,8 @@ module clos_egress_fifo
   end
 
   // checks
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) (written & occupied & ~popped) == '0);
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) pop |-> |head_request);
-  head_request_matches: assert property (@(posedge clk) disable iff (!rst_n) |head_request == |(occupied & read_slot));
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (written & occupied & ~popped) == '0);
+  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> |head_request);
+  head_request_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) |head_request == |(occupied & read_slot));
 
 endmodule

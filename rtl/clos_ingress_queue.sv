@@ -236,7 +236,7 @@ module clos_ingress_queue
   end
 
   // checks
-  flight_entry_sent: assert property (@(posedge clk) disable iff (!rst_n) (in_flight & ~(occupied & ~waiting)) == '0);
-  chosen_entry_waiting: assert property (@(posedge clk) disable iff (!rst_n) (chosen & ~waiting) == '0);
+  flight_entry_sent: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (in_flight & ~(occupied & ~waiting)) == '0);
+  chosen_entry_waiting: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (chosen & ~waiting) == '0);
 
 endmodule

@@ -184,11 +184,11 @@ module clos_matcher
 
   // checks
   for (genvar uplink = 0; uplink < TILES; uplink++) begin : g_grant_check
-    grant_pointer_one_hot: assert property (@(posedge clk) disable iff (!rst_n) $onehot(grant_pointer[uplink]));
+    grant_pointer_one_hot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot(grant_pointer[uplink]));
   end
 
   for (genvar port = 0; port < PORTS; port++) begin : g_accept_check
-    accept_pointer_one_hot: assert property (@(posedge clk) disable iff (!rst_n) $onehot(accept_pointer[port]));
+    accept_pointer_one_hot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot(accept_pointer[port]));
   end
 
 endmodule

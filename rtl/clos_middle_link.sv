@@ -208,8 +208,8 @@ module clos_middle_link
   assign mo_flit = {mo_data[DATA_WIDTH-1:EGRESS_LSB], EGRESS_BITS'(EGRESS), mo_data[EGRESS_LSB-1:0]};
 
   // checks
-  credit_range: assert property (@(posedge clk) disable iff (!rst_n) credits <= COUNT_WIDTH'(EGRESS_DEPTH));
-  credit_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(credit && !win_any && credits == COUNT_WIDTH'(EGRESS_DEPTH)));
-  nonzero_matches: assert property (@(posedge clk) disable iff (!rst_n) credit_nonzero == (credits != '0));
+  credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= COUNT_WIDTH'(EGRESS_DEPTH));
+  credit_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(credit && !win_any && credits == COUNT_WIDTH'(EGRESS_DEPTH)));
+  nonzero_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_nonzero == (credits != '0));
 
 endmodule

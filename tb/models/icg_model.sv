@@ -7,9 +7,10 @@ module ICGx1_ASAP7_75t_L (
 
   logic enable_latch;
 
-  always_latch begin
+  // a nonblocking latch keeps flops on the gated clock from seeing this edge's new enable
+  always @(CLK or ENA or SE) begin
     if (!CLK)
-      enable_latch = ENA | SE;
+      enable_latch <= ENA | SE;
   end
 
   assign GCLK = CLK & enable_latch;
