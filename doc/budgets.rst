@@ -1,0 +1,230 @@
+Gjovik-XBAR timing budgets
+==========================
+
+Five loops of the network start and end in one cycle of ``core_clk`` and
+cross the top level on the way. Each of them runs through a source tile, the
+top's wiring and a destination tile, which are timed apart. This page splits
+each loop into those three shares and turns the tile shares into the port
+delays of ``clos_tile``. All times are at the slow corner, in ps.
+
+Cycle budget
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Time
+   * - Period of ``core_clk`` in mode func
+     - 888
+   * - Setup uncertainty
+     - 27
+   * - Setup of the capturing flop (SDFHx1)
+     - 25
+   * - 5% late derate on the clock path that two tiles do not share (about 600 ps)
+     - 30
+   * - Allowance of a port register from the mean clock arrival (5% of the period)
+     - 44
+   * - Left for clock-to-output, logic and wire
+     - 762
+   * - The same after the 5% late data derate
+     - 726
+   * - Clock-to-output of SDFHx1
+     - 77
+   * - Left for logic and wire (L)
+     - 648
+
+The two clock allowances belong to the loop as a whole, so they are charged
+once, to the top's share, and not to either tile.
+
+Split of the loops
+------------------
+
+The top's share comes from the floorplan. The longest top wire runs from a
+corner tile to the far tile of the other row (about 530 um) and takes about
+210 ps on M6 with repeaters every 140 um. The broadcast of the availability
+bits reaches eight tiles and is given 240 ps. A link stage sits beside the
+middle switch that it feeds, so its wire into that tile is given 40 ps.
+
+A tile share holds the tile's logic, its wiring between the pin and the
+register, and the port buffer. A share that only leaves a register (QN,
+inverter and port buffer) is given 100 ps. What is left of L after the
+estimate of each loop goes to the tile with the most logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop
+     - Path
+     - Estimate
+     - Source tile
+     - Top
+     - Destination tile
+   * - win
+     - link stage, middle arbitration in tile m, ingress entry state in tile i
+     - 590
+     - 200 (tile m, ``mi_`` to ``mi_win``)
+     - 40 + 210
+     - 198 (tile i, ``up_win`` to the entry state)
+   * - dispatch
+     - match register, select trees and crossbar in tile i, link stage
+     - 550
+     - 438
+     - 210
+     - the link stage at the top
+   * - availability
+     - ``mo_avail`` register in tile m, broadcast, request logic in tile i
+     - 480
+     - 100
+     - 240
+     - 308
+   * - egress link
+     - ``mo`` register in tile m, egress FIFO of tile e
+     - 310
+     - 100
+     - 210
+     - 338
+   * - credit
+     - ``eg_credit`` register in tile e, credit counter of tile m
+     - 330
+     - 100
+     - 210
+     - 338
+
+In the win loop the launching register is a link stage at the top, and the
+middle switch of tile m passes the loop on without a register, so the loop has
+a top share on both sides of tile m.
+
+Port delays
+-----------
+
+A tile is timed with ideal clocks against the mean clock arrival, with 27 ps
+of uncertainty and the 5% derates. An output whose tile share is s and an input
+whose tile share is d then take
+
+* output delay = 888 - 27 - 1.05 (77 + s) = 780 - 1.05 s
+* input delay = 888 - 27 - 25 - 1.05 d = 836 - 1.05 d
+
+and for the win loop, whose middle switch is a path from input to output, the
+input delay of ``mi_`` is 1.05 (77 + 40) = 123, and the output delay of
+``mi_win`` is 888 - 27 - 123 - 1.05 x 200 = 528.
+
+The cluster and slice ports take the top's port budgets (400 ps in and out on
+the cluster ports, 445 ps out on the slice ports) plus the top's gate and wire
+between the die edge and the tile's outer edge. The cluster port gating is one
+AND gate, and the tile's outer edge faces the die edge, so 40 ps is allowed for
+``cl_valid`` and ``cl_ready`` and 20 ps for the flits. The reset comes from the
+top's reset pipeline, and the tile index is tied, so both take the top's own
+port budget of 400 ps, as do the scan ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Loop or interface
+     - Delay in mode func
+   * - ``cl_valid``
+     - in
+     - cluster port
+     - 445
+   * - ``cl_flit``
+     - in
+     - cluster port
+     - 425
+   * - ``cl_ready``
+     - out
+     - cluster port
+     - 445
+   * - ``sl_valid``, ``sl_flit``
+     - out
+     - slice port
+     - 470
+   * - ``up_valid``, ``up_flit``
+     - out
+     - dispatch
+     - 320
+   * - ``mi_valid``, ``mi_flit``
+     - in
+     - win
+     - 123
+   * - ``mi_win``
+     - out
+     - win
+     - 528
+   * - ``up_win``
+     - in
+     - win
+     - 628
+   * - ``mo_avail``
+     - out
+     - availability
+     - 675
+   * - ``up_avail``
+     - in
+     - availability
+     - 512
+   * - ``mo_valid``, ``mo_flit``
+     - out
+     - egress link
+     - 675
+   * - ``eg_valid``, ``eg_flit``
+     - in
+     - egress link
+     - 481
+   * - ``eg_credit``
+     - out
+     - credit
+     - 675
+   * - ``mo_credit``
+     - in
+     - credit
+     - 481
+   * - ``rst_n``, ``tile_id``, ``scan_en``, ``test_mode``, ``scan_in``
+     - in
+     - reset, index, scan
+     - 400
+   * - ``scan_out``
+     - out
+     - scan
+     - 400
+
+Every input and output also has a minimum delay of 0 for hold. In mode shift
+every port of the tile takes 4000 ps each way, as the top's ports do.
+
+A tile that meets these delays leaves the top exactly its share. The top must
+show, with the tiles' timing views, that its wires and repeaters fit in the
+shares of the table, and flat timing across both levels closes each loop.
+
+Outline and pins
+----------------
+
+The tile is an L: a rectangle of width W and height H without its top right
+quarter of W/4 by H/4, the notch, which the top keeps for its clock drop and
+repeaters. The spine edge is the top edge, the outer edge the bottom one.
+
+The width is set by the link pins. Each of the 80 flit bits has a column of
+width W/80 that holds its 32 link pins (``up_flit``, ``mi_flit``, ``mo_flit``
+and ``eg_flit`` of the eight links), on the spine edge or, for the 20 columns
+under the notch, on the notch floor. The pins take every other track of M3
+(72 nm) and of M5 (96 nm). At W = 115.776 um a column is 1.447 um wide and has
+35 such places for its 32 pins. W is a multiple of 1.728 um, so that the notch
+starts on a site and on an M3 track.
+
+The valid, win, availability and credit pins of the links, the clock, the
+reset, the tile index and the scan pins (175 in all) are placed on the notch
+side on M4 and M6, beside the columns of the header bits. Every other track
+gives 18 places per um there, so they take under half of the side. The
+cluster and slice pins take 8 places in each column of the outer edge.
+
+The height is set by the starting utilization of 52% of the synthesized cells,
+counted with every flop as its scan twin (SDFH in place of DFFHQN), over the L
+of rows. With a margin m = 1.08 um between the die and the rows, and the cell
+area A,
+
+  H = (A / 0.52 + 2 m (W - 2 m)) / (15 W / 16 - 2 m)
+
+rounded to a multiple of 2.16 um, so that the notch is a whole number of row
+pairs deep. The flow computes H from the netlist at each run. The first
+synthesis gives A = 5103 um2 and H = 95.04 um.
+

@@ -1,0 +1,80 @@
+Gjovik-XBAR constraints
+=======================
+
+The constraints are written for each level and mode in ``constraints/``, in ps
+and fF. Each mode's file creates the clocks, sets the case analysis of the scan
+controls and the port delays, and sources the files that both modes share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``clos_tile.func.sdc``
+     - ``core_clk`` at 888 ps, ``scan_en`` at 0, the port delays of the tile
+       (Gjovik-XBAR timing budgets)
+   * - ``clos_tile.shift.sdc``
+     - ``core_clk`` at 10 ns, ``scan_en`` at 1, 4 ns at every port
+   * - ``clos_tile.common.sdc``
+     - derates, drivers and loads of the tile
+   * - ``clos_top.func.sdc``
+     - ``core_clk`` at 888 ps and ``apb_clk`` at 10 ns, ``scan_en`` and
+       ``test_mode`` at 0, the top's port budgets, the asynchronous resets
+   * - ``clos_top.shift.sdc``
+     - both clocks at 10 ns, ``scan_en`` and ``test_mode`` at 1, 4 ns at every
+       port, the resets on the tester's clocks
+   * - ``clos_top.common.sdc``
+     - derates, drivers and loads of the top
+   * - ``clos_top.crossings.sdc``
+     - the configuration and status handshake between the two clocks
+
+Clocks, derates and ports
+-------------------------
+
+Both clocks have 27 ps of setup and 8 ps of hold uncertainty. Cells and nets
+are derated by 5%, early and late. Every input, clocks included, is driven by
+BUFx4_ASAP7_75t_L, every output carries 5 fF, and the slice ports 10 fF.
+
+Port delays count from the mean clock arrival at the registers, as
+``at_mean_arrival`` of the sign-off tool gives it. Before the clock tree is
+built that is the clock itself. In a flow that builds the tree, the files must
+be read again once ``::clock_tree_built`` is set.
+
+Exceptions
+----------
+
+Each exception has its reason in a comment above it in the file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and mode
+     - Exception
+     - Reason
+   * - tile, both
+     - case analysis on ``scan_en``
+     - the mode fixes it, and the clock gates take it as test enable
+   * - top, both
+     - case analysis on ``scan_en`` and ``test_mode``
+     - the mode fixes them, and ``test_mode`` bypasses the reset synchronizers
+   * - top, both
+     - ``set_max_delay 888 -ignore_clock_latency`` and ``set_false_path -hold``
+       into the first stage of the request and acknowledge synchronizers
+     - two-stage synchronizers
+   * - top, both
+     - the same from the APB send register to the configuration in force, and
+       from the core's status sample to the APB copy
+     - the words are held by the handshake until the other side has loaded them
+   * - top, func
+     - the same from ``rst_n`` and ``presetn`` into the first synchronizer
+       stage
+     - asynchronous resets at the ports
+
+In mode shift the reset synchronizers are bypassed and the tester drives both
+resets, so they take port delays on their clocks like the other inputs.
+
+``test_mode`` is not read inside the tile, so the tile's files give it a port
+delay and no case analysis.
+
+Synthesis reads the files of mode func. It takes every clock latency as 0,
+because the port delays already count from the registers' clock.
