@@ -161,13 +161,13 @@ Port enables and idle
 A cluster port accepts flits only while the network enable and its own port
 enable are in force in the core clock domain, the core is out of reset, and the
 first configuration word after the core reset has arrived. Disabling a port
-stops new handshakes within one handshake round (at most 130 ns after the
-write). Flits that are already queued are still delivered.
+stops new handshakes at most 70 ns after the write. Flits that are already queued are still delivered.
 
 ``STATUS.IDLE`` reads 1 only when both of these hold in the last status sample
 from the core: no accepted flit is undelivered, and the configuration in force
 in the core equals ``CTRL`` and ``PORT_EN`` as they are now held. After
-software clears ``CTRL.NET_EN`` and then reads ``STATUS.IDLE`` as 1, no
+software clears ``CTRL.NET_EN`` and then reads ``STATUS.IDLE`` as 1 (at the
+earliest about 120 ns and at the latest about 190 ns after the write), no
 cluster port accepts a flit until ``CTRL.NET_EN`` is set again, and the network
 holds no flit, so a core reset discards nothing.
 
@@ -259,7 +259,8 @@ registers are ignored without an error. An access to any other offset reads 0,
 is ignored, and completes with ``apb_pslverr`` 1.
 
 The status registers are copies that the core sends once in every handshake
-round, so they are up to two rounds old (about 130 ns). ``DELIVERED`` and
+round, so they are up to
+90 ns old. ``DELIVERED`` and
 ``LOSSES`` count in the core and keep counting while ``CTRL.NET_EN`` is 0. A
 status copy never mixes two samples, except in the first round after a core
 reset that struck while a sample was crossing, where it may show a mix of the
@@ -272,9 +273,8 @@ The whole configuration word (``CTRL.NET_EN`` and ``PORT_EN``) crosses into the
 core in a free-running four-phase handshake, and the status word crosses back
 in the same round. The APB side copies its registers at the start of every
 round, so a write needs no handshake of its own and is in force in the core at
-most one full round after the round in which it was made, at most about 130 ns
-after the write. One round takes about 65 ns with a 10 ns ``pclk`` and a
-0.888 ns ``clk``. Both copies of the configuration reset to the registers'
+most one full round after the round in which it was made, at most 70 ns
+after the write. One round takes six cycles of ``pclk`` (60 ns). Both copies of the configuration reset to the registers'
 reset values.
 
 Resets
@@ -307,8 +307,8 @@ The minimum lengths cover the two-stage reset synchronizers and the three-stage
 core reset pipeline, whose equal depth lets every tile and link stage leave
 reset in the same cycle. The reset is taken synchronously, so it needs no clock
 of the other domain. After ``rst_n`` rises the cluster ports stay not ready
-until the first configuration word has arrived, at most two rounds (about
-130 ns) plus 8 cycles of ``clk``. After ``presetn`` rises ``apb_pready`` rises
+until the first configuration word has arrived, at most two rounds (120 ns)
+plus 9 cycles of ``clk``. After ``presetn`` rises ``apb_pready`` rises
 within 3 cycles of ``pclk``, and an access may start in the first cycle in
 which it is 1. A reset of either side in any cycle of a round is repaired by
 the next round. An APB read during a core reset completes at once and returns

@@ -425,9 +425,11 @@ status word crosses back, in one free-running four-phase handshake:
 1. The APB side copies ``CTRL`` and ``PORT_EN`` into its send register and
    raises the request.
 2. The core side sees the request through a two-stage synchronizer, loads the
-   configuration word into the configuration in force, loads the status word
-   (counters, idle and the echo of the configuration in force) into its send
-   register, and raises the acknowledge.
+   status word (counters, idle and the echo of the configuration that was in
+   force before this edge) into its send register, loads the configuration
+   word into the configuration in force, and raises the acknowledge. The echo
+   is taken before the load, because a flit accepted under the old word can
+   still be in flight when the new word arrives.
 3. The APB side sees the acknowledge, loads the status copy and lowers the
    request.
 4. The core side sees the request low and lowers the acknowledge. The APB side
@@ -436,7 +438,13 @@ status word crosses back, in one free-running four-phase handshake:
 The data of each direction is held stable from the edge that raises the
 request or acknowledge until the other side has loaded it. A reset of either
 side returns its half of the handshake to phase 1, which the other side
-follows from any phase. The core side marks the first configuration word
+follows from any phase. The APB side reads the synchronized acknowledge only
+from the third ``pclk`` edge after it changed the request. A core reset
+between two rounds can otherwise show the APB side an acknowledge of 1, 0
+and 1 again, and three transitions then circulate in short rounds until the
+next APB reset. The rule relies on the core answering within one ``pclk``
+cycle, which holds at any ``core_clk`` of 3 ns or less. A round takes
+exactly six ``pclk`` cycles (60 ns). The core side marks the first configuration word
 after a core reset, which releases the cluster ports.
 
 Counters

@@ -1,0 +1,146 @@
+Gjovik-XBAR design review
+=========================
+
+The plan was reviewed against the requirements by reviewers who had no part in
+it, each working concrete cases through it. The table keeps each finding that
+held, its severity, the fix and the test or run that covers it. A second review
+of the plan added R1 to R4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Request bits registered only at the handshake. The first flit after a
+       core reset, or a flit accepted while every middle switch is out of
+       credit for its egress link, gets an empty request vector and is never
+       sent.
+     - high
+     - Request bits are recomputed at every edge, ``mo_avail`` resets to 1,
+       and an entry with all-zero availability requests its preferred middle
+       switch.
+     - Testbench runs hotspot and core_reset (a handshake in the first cycle
+       after the reset), and the matcher's Murphi model with all-zero
+       availability.
+   * - F2
+     - With three-entry egress FIFOs a credit is held about 6.25 cycles under
+       uniform load, 18% of tries lose, and throughput at depth 4 is about
+       0.62.
+     - high
+     - ``EGRESS_DEPTH`` is 6. The reference model reports collision and
+       credit loss rates and shows at least 0.70 at depth 4.
+     - Reference model at depths 4 to 6, testbench run uniform
+       (``FIGURE uniform_throughput``, goal 0.70).
+   * - F3
+     - Under a hot spot a loser that always arrives when the credit is zero
+       loses hundreds of times while younger flits pass it, and waits about
+       1,000 cycles.
+     - high
+     - The middle switch arbitrates over all requesters with or without a
+       credit, keeps the pointer on a requester that found no credit and
+       keeps the next credit for it. The specification states the wait bound.
+     - Testbench run hotspot asserts the bound, the reference model reports
+       the worst wait.
+   * - F4
+     - At depth 4 a port accepts at most 0.8 flits per cycle, so the power
+       virus cannot inject in every cycle and the IR figure rests on a lighter
+       load.
+     - high
+     - The virus is the permutation that fits the preferred middle switches.
+       The run reports its accepted rate, and the interface states the cap.
+     - Testbench run workload (``FIGURE virus_accept_rate``) and the
+       sign-off power and IR checks.
+   * - F5
+     - The sizing rule could choose depth 3, which carries at most 0.6.
+     - medium
+     - ``QUEUE_DEPTH`` is set within 4 to 6.
+     - Cell count of the first synthesis in the run table, testbench run
+       uniform.
+   * - F6
+     - A core reset alone resets the core's copy of the configuration while
+       the register still reads 1 and no write follows, so the ports stay
+       closed. A toggle handshake can lose a write made during a core reset,
+       and a read during a core reset can stall.
+     - high
+     - The configuration crosses in a free-running four-phase handshake that
+       copies the registers in every round, the status crosses back in the
+       same round, reads never wait on the core, and the ports stay closed
+       until the first word after a core reset.
+     - Testbench runs core_reset, apb_reset (reset in each cycle of a round)
+       and both_reset (both at minimum length from a random start).
+   * - F7
+     - At about 3.5 W/mm2 over the die the checkerboard bumps and an ordinary
+       grid give about 4.6% drop at 1.25 times power against 3%.
+     - high
+     - M8 and M9 are a dense power-only mesh, M7 over the tiles carries
+       mostly power, each bump feeds across its full pad, and the grid is
+       sized from a first IR run on the placed top.
+     - First IR run on the placed top and tile, the sign-off IR check at both
+       levels and the project's IR sum script.
+   * - F8
+     - The loop budget left about 750 ps for logic and wire where about
+       650 ps remain, and the win loop needs about 700 ps.
+     - high
+     - The budget is 650 ps. The win loop has at most nine levels with
+       registered one-hot priority masks, SLVT on the loops, loop wires on M4
+       and M6, and views without ``set_driving_cell``.
+     - Placed timing at the slow corner with the win loop's path report, and
+       flat timing across the hierarchy.
+   * - F9
+     - A 110 x 50 um tile cannot hold the cells at 52% and its edge cannot
+       take the 2,696 link pins once the notch takes a quarter of it.
+     - medium
+     - The tile is sized from the cell areas, and the notch's floor and side
+       carry the pins of the columns under it, clear of the clock drop.
+     - The floorplan check in CI and the tile placement run.
+   * - F10
+     - The locked cell limits are twice the estimate, so a netlist three
+       times the estimate would pass.
+     - medium
+     - None to the limits, which are ceilings. The planned size is taken from
+       the first synthesis and nothing is padded.
+     - Cell count of the first synthesis in the run table, and the placed
+       cell count of each level.
+   * - R1
+     - An ordinary loser is not remembered. With a period of four cycles, a
+       flit from ingress 2 meets a flit from ingress 0 whenever the pointer
+       has wrapped back to 0 through a lone winner from ingress 7, and loses
+       forever.
+     - high
+     - Each egress link keeps a lost flag for each ingress switch. A turn that
+       falls to a flagged ingress switch is kept until it wins, and each
+       ingress switch keeps one holder for each middle switch and egress, so
+       the flit that lost is the one that comes back on its turn.
+     - Testbench run starve, the reference model's starve pattern, and the
+       wait bound of the hotspot run.
+   * - R2
+     - With plain alternation at depth 4, flit n + 4 takes the entry of flit
+       n with the same data, so queue entries and FIFO slots never toggle and
+       the IR run sees too little power in the flop arrays.
+     - high
+     - The virus inverts the phase of its alternation once every
+       ``QUEUE_DEPTH`` flits, so a reused entry receives the other word.
+     - Testbench run workload. A check of stored-bit toggle rates on the
+       workload's activity is not built yet.
+   * - R3
+     - With every request bit set under uniform load, the matchers pick
+       uplinks by their own pointers, ingress switches collide as if at
+       random, and about 16% of attempts lose, which caps throughput near
+       0.69.
+     - high
+     - Iteration 1 requests only the preferred middle switch while it is
+       available, and iteration 2 requests any available one.
+     - Reference model throughput at depth 4, testbench run uniform.
+   * - R4
+     - Software clears the network enable, reads idle before the disable has
+       reached the core, gets the old 1, and resets the core while a port
+       still accepts a flit, which is lost.
+     - high
+     - The core returns the configuration in force with each status sample,
+       and idle reads 1 only when that echo equals the registers.
+     - Testbench run idle_disable.
