@@ -17,7 +17,7 @@ RTL_TOP := rtl/clos_pkg.sv $(sort $(filter-out rtl/clos_pkg.sv,$(wildcard rtl/*.
 SDC_TILE := constraints/clos_tile.func.sdc constraints/clos_tile.common.sdc
 SDC_TOP := constraints/clos_top.func.sdc constraints/clos_top.common.sdc constraints/clos_top.crossings.sdc
 
-.PHONY: synth-tile synth-top place-tile eqcheck-tile timing-tile check-floorplan-tile early-tile abstract-tile FORCE
+.PHONY: synth-tile synth-top place-tile equivalence-tile timing-tile check-floorplan-tile early-tile abstract-tile FORCE
 
 # content stamps: a stage runs again when the content of its inputs changes, whatever their dates
 define stamp
@@ -99,7 +99,7 @@ $(TILE)/timing/summary.txt: $(TILE)/placed.def $(TILE)/timing.stamp
 # equivalence of the placed netlist with the RTL, in mode func
 EQ_DIR := $(shell realpath -m $(TILE))/eqcheck
 
-eqcheck-tile: $(TILE)/eqcheck.pass
+equivalence-tile: $(TILE)/eqcheck.pass
 
 $(TILE)/eqcheck.stamp: FORCE
 	$(call stamp,$(EQCHECK) --version; $(GATESYN) --version,tools/eqcheck.yaml $(RTL_TILE))
@@ -134,3 +134,8 @@ $(TILE)/clos_tile.placed.lef: $(TILE)/placed.def $(TILE)/abstract.stamp
 # constraints and taps before routing
 early-tile: $(TILE)/placed.def
 	signoff run signoff/clos_tile.toml --early $(TILE)/placed.def
+
+# the floorplan check must fail on a kept bad setting
+check-floorplan-bad: $(TILE)/placed.def
+	! CHECK_FLOORPLAN_DEF=$(TILE)/floorplan.def CHECK_PLACED_DEF=$(TILE)/placed.def \
+	  CHECK_SETTINGS=tests/cases/check_floorplan_top_layer.mk $(LAYPNR) -exit scripts/check_floorplan.tcl
