@@ -1,0 +1,47 @@
+export DESIGN_NAME = clos_top
+export DESIGN_NICKNAME = clos_top
+export PLATFORM = asap7
+
+here := $(dir $(lastword $(MAKEFILE_LIST)))
+
+# netlist and tile views
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE = $(TOP_SDC)
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ADDITIONAL_LEFS = $(TILE_LEF)
+export ADDITIONAL_LIBS = $(TILE_LIB)
+
+# floorplan
+export SPINE_HEIGHT ?= 151.2
+export TILE_CHANNEL = 8.64
+export EDGE_WIDTH = 5.76
+export EDGE_HEIGHT = 6.48
+export CORE_MARGIN = 1.08
+export LINK_REGION_DEPTH = 16.2
+export PRE_FLOORPLAN_TCL = $(here)outline.tcl
+export FOOTPRINT_TCL = $(here)tiles.tcl
+export POST_FLOORPLAN_TCL = $(here)regions.tcl
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+export TAPCELL_TCL = $(here)taps.tcl
+export PDN_TCL = $(here)grid.tcl
+export POST_PDN_TCL = $(here)notches.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.15
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(here)release_regions.tcl
+
+# clock tree and global route
+export SKIP_CTS_REPAIR_TIMING = 1
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# the floorplan is judged by the overflow that the route leaves, so a route with overflow still
+# writes its database
+export GENERATE_ARTIFACTS_ON_FAILURE = 1
+export SKIP_REPORT_METRICS = 1

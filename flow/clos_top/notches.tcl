@@ -1,0 +1,57 @@
+# The grid leaves the notches, where its straps would block the tiles' pins on the notch floor
+# and wall, and where no row needs them. Straps that run on into the spine are cut back to the
+# notch edge.
+set block [ord::get_db_block]
+set notches {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "clos_tile"} continue
+  set box [$inst getBBox]
+  set left [expr {[$box xMin] + 3 * [$box dx] / 4}]
+  if {[$inst getOrient] eq "R0"} {
+    lappend notches [list $left [expr {[$box yMin] + 3 * [$box dy] / 4}] [$box xMax] [$box yMax]]
+  } else {
+    lappend notches [list $left [$box yMin] [$box xMax] [expr {[$box yMin] + [$box dy] / 4}]]
+  }
+}
+
+# a strap that crosses the spine from one notch to another is cut in two passes
+set removed 0
+set cut 1
+while {$cut} {
+  set cut 0
+  foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getBlockVia]
+          }
+          set layer [$via getBottomLayer]
+        } else {
+          set layer [$shape getTechLayer]
+        }
+        if {[$layer getName] ni {M2 M3 M4 M5 M6}} continue
+        foreach notch $notches {
+          lassign $notch x0 y0 x1 y1
+          if {[$shape xMin] >= $x1 || [$shape xMax] <= $x0 || [$shape yMin] >= $y1 || [$shape yMax] <= $y0} continue
+          if {![$shape isVia]} {
+            set type [$shape getWireShapeType]
+            if {[$shape dx] < [$shape dy]} {
+              if {[$shape yMin] < $y0} { odb::dbSBox_create $swire $layer [$shape xMin] [$shape yMin] [$shape xMax] $y0 $type }
+              if {[$shape yMax] > $y1} { odb::dbSBox_create $swire $layer [$shape xMin] $y1 [$shape xMax] [$shape yMax] $type }
+            } else {
+              if {[$shape xMin] < $x0} { odb::dbSBox_create $swire $layer [$shape xMin] [$shape yMin] $x0 [$shape yMax] $type }
+              if {[$shape xMax] > $x1} { odb::dbSBox_create $swire $layer $x1 [$shape yMin] [$shape xMax] [$shape yMax] $type }
+            }
+          }
+          odb::dbSBox_destroy $shape
+          incr removed
+          set cut 1
+          break
+        }
+      }
+    }
+  }
+}
+puts "notches: $removed grid shapes cut back"

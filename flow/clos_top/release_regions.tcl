@@ -1,0 +1,13 @@
+# the link regions guide global placement only, so that repeaters and clock buffers may
+# later stand along the tile edges as well
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  if {[string match link_group_* [$group getName]]} {
+    odb::dbGroup_destroy $group
+  }
+}
+foreach region [$block getRegions] {
+  if {[string match link_region_* [$region getName]]} {
+    odb::dbRegion_destroy $region
+  }
+}
