@@ -1,0 +1,93 @@
+{
+  "top": "clos_top",
+  "files": [
+    "rtl/clos_pkg.sv",
+    "rtl/clos_clock_gate.sv",
+    "rtl/clos_matcher_arbiter.sv",
+    "rtl/clos_matcher.sv",
+    "rtl/clos_ingress_queue.sv",
+    "rtl/clos_ingress.sv",
+    "rtl/clos_middle_link.sv",
+    "rtl/clos_middle.sv",
+    "rtl/clos_egress_fifo.sv",
+    "rtl/clos_egress_port.sv",
+    "rtl/clos_egress.sv",
+    "rtl/clos_tile.sv",
+    "rtl/clos_sync.sv",
+    "rtl/clos_reset_sync.sv",
+    "rtl/clos_link_stage.sv",
+    "rtl/clos_top_popcount.sv",
+    "rtl/clos_top_total.sv",
+    "rtl/clos_counters.sv",
+    "rtl/clos_cfg_core.sv",
+    "rtl/clos_apb_regs.sv",
+    "rtl/clos_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "clos_top_tb",
+    "files": [
+      "tb/clos_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 12,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=smoke",
+      "+test=uniform",
+      "+test=idle",
+      "+test=workload",
+      "+test=hotspot",
+      "+test=apb",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=both_reset",
+      "+test=both_reset +seed=2",
+      "+test=idle_disable",
+      "+test=starve"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/clos_model.cpp",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/clos_top/config.mk",
+    "sdc": [
+      "constraints/clos_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_uniform_throughput",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

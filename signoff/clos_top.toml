@@ -1,0 +1,26 @@
+include = "signoff/clos_top.limits.toml"
+design = "designs/clos_top.json"
+
+[files]
+synth = "build/synth/clos_top/clos_top.v"
+def = "build/clos_top/final.def"
+gds = "build/clos_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/clos_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/clos_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
