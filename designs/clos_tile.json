@@ -62,7 +62,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/clos_model.cpp",
+  "model": null,
   "macros": [],
   "platform": "asap7",
   "flow": {

@@ -73,7 +73,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/clos_model.cpp",
+  "model": null,
   "macros": [],
   "platform": "asap7",
   "flow": {
