@@ -17,7 +17,8 @@ RTL_TOP := rtl/clos_pkg.sv $(sort $(filter-out rtl/clos_pkg.sv,$(wildcard rtl/*.
 SDC_TILE := constraints/clos_tile.func.sdc constraints/clos_tile.common.sdc
 SDC_TOP := constraints/clos_top.func.sdc constraints/clos_top.common.sdc constraints/clos_top.crossings.sdc
 
-.PHONY: synth-tile synth-top place-tile equivalence-tile timing-tile check-floorplan-tile early-tile abstract-tile FORCE
+.PHONY: synth-tile synth-top place-tile equivalence-tile timing-tile check-floorplan-tile early-tile abstract-tile \
+  views-tile check-floorplan-bad check-place-bad FORCE
 
 # content stamps: a stage runs again when the content of its inputs changes, whatever their dates
 define stamp
@@ -66,22 +67,26 @@ ORFS_TILE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 place-tile: $(TILE)/placed.def
 
 $(TILE)/place.stamp: FORCE
-	$(call stamp,$(LAYPNR) -version,$(wildcard flow/clos_tile/*) $(SDC_TILE) tools/flow.mk)
+	$(call stamp,$(LAYPNR) -version,$(filter-out %/abstract.tcl %/views.tcl,$(wildcard flow/clos_tile/*)) $(SDC_TILE) tools/flow.mk)
 
 $(TILE)/placed.def: $(SYNTH)/clos_tile/clos_tile.v $(TILE)/place.stamp
-	rm -rf $(TILE_WORK)
+	rm -rf $(TILE_WORK) $@
 	mkdir -p $(TILE_RESULTS)
 	echo "source $(abspath constraints/clos_tile.func.sdc)" > $(TILE)/clos_tile.sdc
 	cp $(SYNTH)/clos_tile/clos_tile.v $(TILE_RESULTS)/1_2_yosys.v
 	cp $(TILE)/clos_tile.sdc $(TILE_RESULTS)/1_2_yosys.sdc
 	$(ORFS_TILE) do-1_synth do-floorplan do-place do-3_6_place_repair_timing > $(TILE)/orfs.log 2>&1 \
 	  || { tail -30 $(TILE)/orfs.log; exit 1; }
+	CHECK_ODB=$(TILE_PLACED) CHECK_SDC=constraints/clos_tile.func.sdc \
+	  $(LAYPNR) -threads 4 -exit flow/clos_tile/checks.tcl > $(TILE)/checks.log 2>&1 \
+	  || { grep -E "^FAIL|ERROR|Error" $(TILE)/checks.log; echo "place-tile: the placed tile fails its checks, see $(TILE)/checks.log"; exit 1; }
+	grep -E "^(pass|FAIL)" $(TILE)/checks.log
 	PLACED_ODB=$(TILE_RESULTS)/2_floorplan.odb PLACED_DEF=$(TILE)/floorplan.def \
 	  PLACED_NETLIST=$(TILE)/floorplan.v EQUIVALENCE_NETLIST=$(TILE)/floorplan.equivalence.v \
-	  $(LAYPNR) -exit flow/clos_tile/export.tcl > $(TILE)/export.log 2>&1
+	  $(LAYPNR) -threads 4 -exit flow/clos_tile/export.tcl > $(TILE)/export.log 2>&1
 	PLACED_ODB=$(TILE_PLACED) PLACED_DEF=$(TILE)/placed.def \
 	  PLACED_NETLIST=$(TILE)/placed.v EQUIVALENCE_NETLIST=$(TILE)/placed.equivalence.v \
-	  $(LAYPNR) -exit flow/clos_tile/export.tcl >> $(TILE)/export.log 2>&1
+	  $(LAYPNR) -threads 4 -exit flow/clos_tile/export.tcl >> $(TILE)/export.log 2>&1
 	cp $(TILE_REPORTS)/scan_chains.rpt $(TILE)/scan_chains.rpt
 
 # placed timing at the slow corner
@@ -91,8 +96,11 @@ $(TILE)/timing.stamp: FORCE
 	$(call stamp,$(LAYPNR) -version,tools/timing.tcl $(SDC_TILE))
 
 $(TILE)/timing/summary.txt: $(TILE)/placed.def $(TILE)/timing.stamp
+	TIMING_DIR=$(TILE)/timing/before_repair PLACED_ODB=$(TILE_RESULTS)/3_5_place_dp.odb TIMING_SDC=$(TILE)/clos_tile.sdc \
+	  $(LAYPNR) -threads 4 -exit tools/timing.tcl > $(TILE)/timing.log 2>&1 || { tail -20 $(TILE)/timing.log; exit 1; }
 	TIMING_DIR=$(TILE)/timing PLACED_ODB=$(TILE_PLACED) TIMING_SDC=$(TILE)/clos_tile.sdc \
-	  $(LAYPNR) -exit tools/timing.tcl > $(TILE)/timing.log 2>&1 || { tail -20 $(TILE)/timing.log; exit 1; }
+	  $(LAYPNR) -threads 4 -exit tools/timing.tcl >> $(TILE)/timing.log 2>&1 || { tail -20 $(TILE)/timing.log; exit 1; }
+	grep -E "^setup|^hold" $(TILE)/timing/before_repair/summary.txt | sed 's/^/before_repair_/'
 	cat $@
 	head -60 $(TILE)/timing/setup.rpt
 
@@ -120,7 +128,7 @@ $(TILE)/eqcheck.pass: $(TILE)/placed.def $(TILE)/eqcheck.stamp
 # floorplan and scan targets
 check-floorplan-tile: $(TILE)/placed.def
 	CHECK_FLOORPLAN_DEF=$(TILE)/floorplan.def CHECK_PLACED_DEF=$(TILE)/placed.def \
-	  CHECK_SETTINGS=flow/clos_tile/config.mk $(LAYPNR) -exit scripts/check_floorplan.tcl
+	  CHECK_SETTINGS=flow/clos_tile/config.mk $(LAYPNR) -threads 4 -exit scripts/check_floorplan.tcl
 
 # a first abstract for the top's floorplan, from the placement
 abstract-tile: $(TILE)/clos_tile.placed.lef
@@ -129,13 +137,56 @@ $(TILE)/abstract.stamp: FORCE
 	$(call stamp,$(LAYPNR) -version,flow/clos_tile/abstract.tcl)
 
 $(TILE)/clos_tile.placed.lef: $(TILE)/placed.def $(TILE)/abstract.stamp
-	ABSTRACT_ODB=$(TILE_PLACED) ABSTRACT_LEF=$@ $(LAYPNR) -exit flow/clos_tile/abstract.tcl > $(TILE)/abstract.log 2>&1
+	ABSTRACT_ODB=$(TILE_PLACED) ABSTRACT_LEF=$@ $(LAYPNR) -threads 4 -exit flow/clos_tile/abstract.tcl > $(TILE)/abstract.log 2>&1
+
+# views for the top: the abstract and a Liberty model for each corner, each in a session of its own,
+# since with several corners loaded every model takes the slow clock-to-output
+VIEWS := $(TILE)/views
+VIEW_CORNERS := slow typical fast
+VIEWS_ODB ?= $(TILE_PLACED)
+
+views-tile: $(VIEWS)/clos_tile.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/clos_tile_$(corner).lib)
+
+$(TILE)/views.stamp: FORCE
+	$(call stamp,$(LAYPNR) -version,flow/clos_tile/abstract.tcl flow/clos_tile/views.tcl constraints/clos_tile.views.sdc)
+
+$(VIEWS)/clos_tile.lef: $(TILE)/placed.def $(TILE)/views.stamp
+	mkdir -p $(@D)
+	ABSTRACT_ODB=$(VIEWS_ODB) ABSTRACT_LEF=$@ $(LAYPNR) -threads 4 -exit flow/clos_tile/abstract.tcl > $(VIEWS)/lef.log 2>&1 \
+	  || { tail -20 $(VIEWS)/lef.log; exit 1; }
+
+$(VIEWS)/clos_tile_%.lib: $(TILE)/placed.def $(TILE)/views.stamp
+	mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_ODB=$(VIEWS_ODB) VIEW_SDC=constraints/clos_tile.views.sdc VIEW_LIB=$@ \
+	  $(LAYPNR) -threads 4 -exit flow/clos_tile/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
 
 # constraints and taps before routing
 early-tile: $(TILE)/placed.def
-	signoff run signoff/clos_tile.toml --early $(TILE)/placed.def
+	signoff run signoff/clos_tile.toml -j 4 --early $(TILE)/placed.def --out $(TILE)/early
 
 # the floorplan check must fail on a kept bad setting
 check-floorplan-bad: $(TILE)/placed.def
 	! CHECK_FLOORPLAN_DEF=$(TILE)/floorplan.def CHECK_PLACED_DEF=$(TILE)/placed.def \
-	  CHECK_SETTINGS=tests/cases/check_floorplan_top_layer.mk $(LAYPNR) -exit scripts/check_floorplan.tcl
+	  CHECK_SETTINGS=tests/cases/check_floorplan_top_layer.mk $(LAYPNR) -threads 4 -exit scripts/check_floorplan.tcl
+
+# The placement checks must fail on each kept bad case, and for its own reason: the run must end
+# non-zero with that check, and that check alone, failed.
+# $(1) case, $(2) SDC, $(3) edit of the placed design, $(4) start of the failing check
+define bad_placement
+check-place-bad-$(1): $(TILE)/placed.def
+	mkdir -p $(TILE)/bad
+	! CHECK_ODB=$(TILE_PLACED) CHECK_SDC=$(2) CHECK_EDIT=$(3) \
+	  $(LAYPNR) -threads 4 -exit flow/clos_tile/checks.tcl > $(TILE)/bad/$(1).log 2>&1
+	grep "^FAIL  $(4)" $(TILE)/bad/$(1).log
+	grep -q "^1 failed" $(TILE)/bad/$(1).log
+endef
+
+PLACE_BAD := unconstrained unmatched overlap supply_pin rail_open
+$(eval $(call bad_placement,unconstrained,tests/cases/place_unconstrained.sdc,,constraints of mode func complete))
+$(eval $(call bad_placement,unmatched,tests/cases/place_unmatched.sdc,,every SDC command))
+$(eval $(call bad_placement,overlap,constraints/clos_tile.func.sdc,tests/cases/place_overlap.tcl,placement legal))
+$(eval $(call bad_placement,supply_pin,constraints/clos_tile.func.sdc,tests/cases/place_supply_pin.tcl,every cell's supply pins))
+$(eval $(call bad_placement,rail_open,constraints/clos_tile.func.sdc,tests/cases/place_rail_open.tcl,every shape of VDD))
+
+.PHONY: $(addprefix check-place-bad-,$(PLACE_BAD))
+check-place-bad: $(addprefix check-place-bad-,$(PLACE_BAD))
