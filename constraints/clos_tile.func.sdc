@@ -22,10 +22,10 @@ set_output_delay {*}$outside -max 470 [get_ports {sl_valid* sl_flit*}]
 # dispatch loop
 set_output_delay {*}$outside -max 320 [get_ports {up_valid* up_flit*}]
 
-# win loop
+# win loop, 214 ps of it to the middle switch and 184 to the ingress
 set_input_delay {*}$outside -max 123 [get_ports {mi_valid* mi_flit*}]
-set_output_delay {*}$outside -max 528 [get_ports mi_win*]
-set_input_delay {*}$outside -max 628 [get_ports up_win*]
+set_output_delay {*}$outside -max 513 [get_ports mi_win*]
+set_input_delay {*}$outside -max 643 [get_ports up_win*]
 
 # availability loop
 set_output_delay {*}$outside -max 675 [get_ports mo_avail*]

@@ -63,9 +63,9 @@ estimate of each loop goes to the tile with the most logic.
    * - win
      - link stage, middle arbitration in tile m, ingress entry state in tile i
      - 590
-     - 200 (tile m, ``mi_`` to ``mi_win``)
+     - 214 (tile m, ``mi_`` to ``mi_win``)
      - 40 + 210
-     - 198 (tile i, ``up_win`` to the entry state)
+     - 184 (tile i, ``up_win`` to the entry state)
    * - dispatch
      - match register, select trees and crossbar in tile i, link stage
      - 550
@@ -95,6 +95,19 @@ In the win loop the launching register is a link stage at the top, and the
 middle switch of tile m passes the loop on without a register, so the loop has
 a top share on both sides of tile m.
 
+The 398 ps that the win loop leaves to its two tiles are not split evenly,
+because the two paths differ in depth. In the middle switch a flit's
+destination is compared, the round-robin choice is made among the eight link
+stages, the credit gate is applied and the wins of the eight egress links are
+ORed, about 8 levels of logic between two port buffers. In the ingress
+``up_win`` passes 3 levels of logic into the entry state, behind a fan-out
+tree that reaches the entries of all four queues. Placed with an even split
+(200 and 198 ps), the middle path missed its share by 12 ps and the ingress
+path met its share with 18 ps to spare. The split of 214 and 184 ps gives
+both the same slack at that placement. What the timing repair leaves beyond
+that falls to the ingress, whose fan-out wires grow most in routing. Both
+paths keep SLVT cells.
+
 Port delays
 -----------
 
@@ -107,7 +120,7 @@ whose tile share is d then take
 
 and for the win loop, whose middle switch is a path from input to output, the
 input delay of ``mi_`` is 1.05 (77 + 40) = 123, and the output delay of
-``mi_win`` is 888 - 27 - 123 - 1.05 x 200 = 528.
+``mi_win`` is 888 - 27 - 123 - 1.05 x 214 = 513.
 
 The cluster and slice ports take the top's port budgets (400 ps in and out on
 the cluster ports, 445 ps out on the slice ports) plus the top's gate and wire
@@ -151,11 +164,11 @@ port budget of 400 ps, as do the scan ports.
    * - ``mi_win``
      - out
      - win
-     - 528
+     - 513
    * - ``up_win``
      - in
      - win
-     - 628
+     - 643
    * - ``mo_avail``
      - out
      - availability
@@ -213,9 +226,16 @@ starts on a site and on an M3 track.
 
 The valid, win, availability and credit pins of the links, the clock, the
 reset, the tile index and the scan pins (175 in all) are placed on the notch
-side on M4 and M6, beside the columns of the header bits. Every other track
-gives 18 places per um there, so they take under half of the side. The
-cluster and slice pins take 8 places in each column of the outer edge.
+side on M4 alone, beside the columns of the header bits. The upper row of
+tiles is mirrored at the top, and no offset of that row puts the pins of two
+horizontal layers on the top's tracks together. Every other M4 track between
+0.5 um above the notch floor and 1 um below the spine edge gives 232 places
+for the 175 pins. The cluster and slice pins take 8 places in each column of
+the outer edge.
+
+The router finds no access to a pin that touches the notch's inner corner, so
+every pin keeps 0.1 um clear of it. The first column under the notch then has
+33 places for its 32 pins.
 
 The height is set by the starting utilization of 52% of the synthesized cells,
 counted with every flop as its scan twin (SDFH in place of DFFHQN), over the L
@@ -228,3 +248,69 @@ rounded to a multiple of 2.16 um, so that the notch is a whole number of row
 pairs deep. The flow computes H from the netlist at each run. The first
 synthesis gives A = 5103 um2 and H = 95.04 um.
 
+Power grid
+----------
+
+The tile's grid ends on M6, and its M6 straps are the tile's supply pins, to
+which the top's M7 straps connect. The cell rails on M1 and M2 are joined to
+M5, and M5 to M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width and spacing (um)
+     - Pitch of a VDD and VSS pair (um)
+     - Where
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - rails of the rows
+     - every row
+   * - M5
+     - vertical
+     - 0.12, 0.072 apart
+     - 2.894 (two bit columns)
+     - on every second column boundary, and one pair 0.26 um from the ends
+       of the rows at the notch wall
+   * - M6
+     - horizontal
+     - 0.288, 0.096 apart
+     - 5.4, and 2.7 over the middle 40% of the height
+     - across the tile, denser over the flop arrays, and one pair 0.17 um
+       below the edge of the rows under the notch floor
+
+The M5 pairs take 11% of the layer. The top M6 pair lies 0.04 um under the
+core's spine edge and the lowest one 0.37 um above its outer edge. No point of
+a rail lies more than 1.8 um from an M5 pair or 2.4 um from an M6 pair.
+
+The tile's share of the static drop is 0.6% of the supply at the power-virus
+power (Gjovik-XBAR floorplan and power, section Static drop). With M5 pairs
+only on every fourth column boundary and no pairs at the notch, the rows along
+the notch floor and wall and along the left and right edges lay 4.7 um from
+the nearest M5 pair and dropped up to 0.92%. Pairs along these edges alone
+left 0.67%, at clusters of clock gates, which drive their gated clocks
+directly until the tile has a clock tree. With pairs on every second boundary
+the worst drop is 0.47%, again at clock gates, and no row along an edge drops
+more than 0.19%. The figures are of the placed tile at the typical corner,
+with every data net toggling 0.5 times a cycle.
+
+.. list-table:: Worst static drop of the placed tile, % of 0.7 V
+   :header-rows: 1
+
+   * - Grid
+     - VDD at 1x
+     - VSS at 1x
+     - VDD at 1.25x
+     - VSS at 1.25x
+   * - M5 every fourth boundary, no pairs at the notch
+     - 0.89
+     - 0.92
+     - 1.11
+     - 1.14
+   * - as in the table above
+     - 0.47
+     - 0.44
+     - 0.59
+     - 0.55

@@ -17,6 +17,8 @@ controls and the port delays, and sources the files that both modes share.
      - ``core_clk`` at 10 ns, ``scan_en`` at 1, 4 ns at every port
    * - ``clos_tile.common.sdc``
      - derates, drivers and loads of the tile
+   * - ``clos_tile.views.sdc``
+     - ``core_clk`` at 888 ps alone, for the tile's timing views
    * - ``clos_top.func.sdc``
      - ``core_clk`` at 888 ps and ``apb_clk`` at 10 ns, ``scan_en`` and
        ``test_mode`` at 0, the top's port budgets, the asynchronous resets
@@ -78,3 +80,14 @@ delay and no case analysis.
 
 Synthesis reads the files of mode func. It takes every clock latency as 0,
 because the port delays already count from the registers' clock.
+
+Timing views
+------------
+
+The Liberty views of the tile are written from ``clos_tile.views.sdc``, which
+creates ``core_clk`` and nothing else. A driving cell on the clock port would
+be added to every arc of the view (about 25 ps at the slow corner), and the
+top derates the tile's arcs as it derates its own cells, so derates in the
+view would be counted twice. The file also leaves ``scan_en`` free, so that
+each view holds the arcs of both modes, and the top's case analysis selects
+the mode.

@@ -40,6 +40,8 @@ step tile-place make place-tile
 step tile-equivalence make equivalence-tile
 step tile-floorplan make check-floorplan-tile
 step tile-floorplan-bad-case make check-floorplan-bad
+step tile-place-bad-cases make check-place-bad
+step tile-views make views-tile
 
 # constraints of both levels
 step top-synthesis make synth-top

@@ -130,7 +130,7 @@ foreach term [$block getBTerms] {
   } elseif {[regexp {^(cl|sl)_} $name]} {
     set ok [expr {[$box yMin] == 0 && $layer in {M3 M5}}]
   } else {
-    set ok [expr {[$box xMax] == $notch_x && $y > $notch_y && $layer in {M4 M6}}]
+    set ok [expr {[$box xMax] == $notch_x && $y > $notch_y && $layer eq "M4"}]
   }
   if {$bit >= 0 && int($x / $column_width) != $bit} {
     set ok 0
@@ -139,7 +139,21 @@ foreach term [$block getBTerms] {
     lappend misplaced "$name ($layer at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}])"
   }
 }
-check {[llength $misplaced] == 0} "link pins on the spine edge and notch floor, cluster and slice pins on the outer edge, in their bit columns, the rest on the notch side ([llength $misplaced] misplaced: [lrange $misplaced 0 4])"
+check {[llength $misplaced] == 0} "link pins on the spine edge and notch floor, cluster and slice pins on the outer edge, in their bit columns, the rest on the notch side on M4 ([llength $misplaced] misplaced: [lrange $misplaced 0 4])"
+
+# the router reaches no pin closer than 0.1 um to the notch's inner corner
+set cramped {}
+foreach term [$block getBTerms] {
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box xMax] > $notch_x - 100 && [$box yMax] > $notch_y - 100
+          && [$box xMin] < $notch_x + 100 && [$box yMin] < $notch_y + 100} {
+        lappend cramped "[$term getName] ([expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}])"
+      }
+    }
+  }
+}
+check {[llength $cramped] == 0} "every pin 0.1 um clear of the notch's inner corner ([llength $cramped] too close: [lrange $cramped 0 4])"
 
 check {$supplies >= 2} "supply pins on M6 for the top ($supplies)"
 

@@ -69,12 +69,12 @@ input_ns = [0.0, 0.123]
 [[timing.port]]
 name = "mi_win*"
 modes = ["func"]
-output_ns = [0.0, 0.528]
+output_ns = [0.0, 0.513]
 
 [[timing.port]]
 name = "up_win*"
 modes = ["func"]
-input_ns = [0.0, 0.628]
+input_ns = [0.0, 0.643]
 
 [[timing.port]]
 name = "mo_avail*"

@@ -16,8 +16,8 @@ foreach blockage [$block getBlockages] {
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF).whole
 
 # The abstract blocks the whole outline on every layer, the notch included. Each of these rectangles is
-# replaced by the two that make up the L, so that the top can place and route in the notch, and the layers
-# above M6, which the tile leaves to the top, are not blocked at all.
+# replaced by the two that make up the L, so that the top can place and route in the notch. Only M1 to M6
+# stay blocked: the layers above are left to the top, and the device layers would only stop its placer.
 set tech [ord::get_db_tech]
 set top_level [[$tech findLayer M6] getRoutingLevel]
 set file [open $::env(ABSTRACT_LEF).whole]
@@ -25,20 +25,20 @@ set lines [split [read $file] \n]
 close $file
 set file [open $::env(ABSTRACT_LEF) w]
 set obstructions 0
-set above 0
+set dropped 0
 foreach line $lines {
   if {[regexp {^\s*OBS\s*$} $line]} {
     set obstructions 1
   }
   if {$obstructions && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
     set layer [$tech findLayer $name]
-    set above [expr {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level}]
+    set dropped [expr {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level}]
   }
   if {$obstructions && [regexp {^\s*END\s*$} $line]} {
     set obstructions 0
-    set above 0
+    set dropped 0
   }
-  if {$above} {
+  if {$dropped} {
     continue
   }
   if {$obstructions && [regexp {^(\s*)RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;} $line -> indent x1 y1 x2 y2]

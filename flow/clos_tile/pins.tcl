@@ -7,6 +7,7 @@ set links [llength [get_ports up_valid*]]
 set columns [expr {[llength [get_ports up_flit*]] / $links}]
 set ports [llength [get_ports cl_valid*]]
 set column_width [expr {double($width) / $columns}]
+set dbu [$block getDbUnitsPerMicron]
 
 # every other track of each layer strictly between two points of an edge, in order along it
 proc edge_slots {layers from to} {
@@ -54,6 +55,11 @@ proc place_along {pins slots edge inward} {
   }
 }
 
+# A pin that touches the notch's inner corner has no access for the router, so the floor pins keep
+# 0.1 um clear of the wall.
+set widest [expr {max([[[ord::get_db_tech] findLayer M3] getWidth], [[[ord::get_db_tech] findLayer M5] getWidth])}]
+set corner_clear [expr {$notch_x + round(0.1 * $dbu) + $widest / 2}]
+
 # link pins, one column for each flit bit, ordered by bit along the spine edge and the notch floor
 for {set bit 0} {$bit < $columns} {incr bit} {
   set pins {}
@@ -67,7 +73,7 @@ for {set bit 0} {$bit < $columns} {incr bit} {
   if {$from < $notch_x} {
     place_along $pins [edge_slots {M3 M5} $from $to] $height -1
   } else {
-    place_along $pins [edge_slots {M3 M5} $from $to] $notch_y -1
+    place_along $pins [edge_slots {M3 M5} [expr {max($from, $corner_clear)}] $to] $notch_y -1
   }
 }
 
@@ -90,12 +96,13 @@ for {set bit 0} {$bit < $columns} {incr bit} {
   place_along $pins [edge_slots {M3 M5} $from $to] 0 1
 }
 
-# link controls, clock, reset and scan on the notch side, the clock at its middle
+# link controls, clock, reset and scan on the notch side, the clock near its middle
+# M4 alone, because the mirrored tiles of the upper row can put only one horizontal layer on the top's tracks
 set pins {}
 foreach bus {up_valid up_win up_avail mi_valid mi_win clk rst_n mo_valid mo_avail mo_credit eg_valid eg_credit tile_id scan_en test_mode scan_in scan_out} {
   lappend pins {*}[lsort -dictionary [lmap port [get_ports $bus*] { get_full_name $port }]]
 }
-place_along [lreverse $pins] [edge_slots {M4 M6} [expr {$notch_y + 500}] [expr {$height - 1000}]] $notch_x -1
+place_along [lreverse $pins] [edge_slots {M4} [expr {$notch_y + 500}] [expr {$height - 1000}]] $notch_x -1
 
 # nothing left to the pin placer
 foreach term [$block getBTerms] {
