@@ -41,9 +41,7 @@ module clos_egress
   end
 
   for (genvar q = 0; q < PORTS; q++) begin : gen_port
-    clos_egress_port #(
-      .PORT(q)
-    ) u_port (
+    clos_egress_port u_port (
       .clk      (clk),
       .rst_n    (rst_n),
       .scan_en  (scan_en),

@@ -1,8 +1,6 @@
 module clos_egress_port
   import clos_pkg::*;
-#(
-  parameter int PORT = 0
-) (
+(
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_en,
@@ -13,9 +11,6 @@ module clos_egress_port
   output logic [FLIT_WIDTH-1:0]       sl_flit
 );
 
-  localparam int PORT_BITS = $clog2(PORTS);
-  localparam int DATA_WIDTH = FLIT_WIDTH - PORT_BITS;
-  localparam int HEADER_LSB = PORT_LSB + PORT_BITS;
 
   // the pointer is kept as a thermometer (bit i set for i at or after it), and its top bit is always set
   logic [TILES-2:0] pointer_mask;
@@ -23,9 +18,9 @@ module clos_egress_port
   logic [TILES-1:0] at_or_after;
   logic [TILES-1:0] ahead [TILES];
   logic grant_any;
-  logic [DATA_WIDTH-1:0] selected_data;
+  logic [FLIT_WIDTH-1:0] selected_data;
   logic flit_clk;
-  logic [DATA_WIDTH-1:0] sl_data;
+  logic [FLIT_WIDTH-1:0] sl_data;
 
   // bit i is the or of bits i down to 0
   function automatic logic [TILES-2:0] thermometer(input logic [TILES-1:0] bits);
@@ -78,7 +73,7 @@ module clos_egress_port
   always_comb begin
     selected_data = '0;
     for (int k = 0; k < TILES; k++) begin
-      selected_data = selected_data | ({DATA_WIDTH{grant[k]}} & {head_flit[k*FLIT_WIDTH + HEADER_LSB +: FLIT_WIDTH - HEADER_LSB], head_flit[k*FLIT_WIDTH +: PORT_LSB]});
+      selected_data = selected_data | ({FLIT_WIDTH{grant[k]}} & head_flit[k*FLIT_WIDTH +: FLIT_WIDTH]);
     end
   end
 
@@ -93,7 +88,6 @@ module clos_egress_port
     sl_data <= selected_data;
   end
 
-  // every flit of this slice port carries PORT in that field, so it needs no register
-  assign sl_flit = {sl_data[DATA_WIDTH-1:PORT_LSB], PORT_BITS'(PORT), sl_data[PORT_LSB-1:0]};
+  assign sl_flit = sl_data;
 
 endmodule

@@ -17,8 +17,6 @@ module clos_middle_link
 
   localparam int COUNT_WIDTH = $clog2(EGRESS_DEPTH + 1);
   localparam int EGRESS_BITS = $clog2(TILES);
-  localparam int DATA_WIDTH = FLIT_WIDTH - EGRESS_BITS;
-  localparam int HEADER_LSB = EGRESS_LSB + EGRESS_BITS;
 
   // the pointer is kept as a thermometer (bit i set for i at or after it), and its top bit is always set
   logic [TILES-2:0] pointer_mask;
@@ -46,9 +44,9 @@ module clos_middle_link
   logic [COUNT_WIDTH-1:0] credits_up;
   logic [COUNT_WIDTH-1:0] credits_next;
   logic credit_nonzero_next;
-  logic [DATA_WIDTH-1:0] selected_data;
+  logic [FLIT_WIDTH-1:0] selected_data;
   logic flit_clk;
-  logic [DATA_WIDTH-1:0] mo_data;
+  logic [FLIT_WIDTH-1:0] mo_data;
 
   // bit i is the or of bits i down to 0
   function automatic logic [TILES-2:0] thermometer(input logic [TILES-1:0] bits);
@@ -189,7 +187,7 @@ module clos_middle_link
   always_comb begin
     selected_data = '0;
     for (int k = 0; k < TILES; k++) begin
-      selected_data = selected_data | ({DATA_WIDTH{first[k]}} & {mi_flit[k*FLIT_WIDTH + HEADER_LSB +: FLIT_WIDTH - HEADER_LSB], mi_flit[k*FLIT_WIDTH +: EGRESS_LSB]});
+      selected_data = selected_data | ({FLIT_WIDTH{first[k]}} & mi_flit[k*FLIT_WIDTH +: FLIT_WIDTH]);
     end
   end
 
@@ -204,8 +202,7 @@ module clos_middle_link
     mo_data <= selected_data;
   end
 
-  // every flit on this link is for egress switch EGRESS, so that field needs no register
-  assign mo_flit = {mo_data[DATA_WIDTH-1:EGRESS_LSB], EGRESS_BITS'(EGRESS), mo_data[EGRESS_LSB-1:0]};
+  assign mo_flit = mo_data;
 
   // checks
   credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= COUNT_WIDTH'(EGRESS_DEPTH));

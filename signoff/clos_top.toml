@@ -14,6 +14,12 @@ sdc = ["constraints/clos_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/clos_top.shift.sdc"]
 
+[[macro]]
+name = "clos_tile"
+lef = "build/clos_tile/views/clos_tile.lef"
+gds = "build/clos_tile/final.gds"
+lib = { slow = "build/clos_tile/views/clos_tile_slow.lib", typical = "build/clos_tile/views/clos_tile_typical.lib", fast = "build/clos_tile/views/clos_tile_fast.lib" }
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
