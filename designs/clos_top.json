@@ -73,7 +73,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/clos_model.cpp",
   "macros": [],
   "platform": "asap7",
   "flow": {

@@ -9,7 +9,8 @@ hardened tiles (``clos_tile``) and a top level (``clos_top``). Tile t holds
 ingress switch t, middle switch t and egress switch t. Every queue and buffer
 is made of flops, and there are no macros.
 
-The ports and registers are specified in Gjovik-XBAR interface. This page
+The ports and registers are specified in Gjovik-XBAR interface, and the
+models that checked the dispatch rules before the RTL in Gjovik-XBAR models. This page
 gives the structure, the rules that each unit follows, and the sizes, margins
 and budgets of the implementation.
 
@@ -208,8 +209,7 @@ Request bits
 Every entry has two registered request vectors of eight bits, one for each
 matcher iteration. They are written at the handshake and recomputed at every
 edge from the registered availability ``up_avail`` (bit 8m + e is 1 when
-middle switch m has a credit for egress link e and holds no turn for another
-ingress switch), so a stale bit costs a retry and never a flit. For an entry
+middle switch m has a credit for egress link e and no reserved turn), so a stale bit costs a retry and never a flit. For an entry
 with destination egress e at ingress switch i, let A be the eight availability
 bits of egress e and p = (i + e) mod 8 its preferred middle switch:
 
