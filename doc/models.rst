@@ -1,5 +1,5 @@
-Models
-------
+Gjovik-XBAR models
+==================
 
 The dispatch rules are checked by three models before the matcher's RTL is
 trusted. A cycle model of the whole network measures throughput, losses,
@@ -133,7 +133,7 @@ starves it in 24 of 128 cases. The runs and the experiments behind these figures
 are recorded in Reference model and Murphi runs.
 
 Readings fixed by the models
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+----------------------------
 
 Where the rules above leave a choice, the models take the readings below, and
 the RTL must take the same ones for the figures to hold.
