@@ -10,7 +10,7 @@ if any check fails. It needs g++, gcc and Rumur (Debian package rumur), and take
 about five minutes.
 
 Cycle model
-~~~~~~~~~~~
+-----------
 
 The cycle model (``model/clos_model.cpp``) holds every register of the network
 at QUEUE_DEPTH entries per port and EGRESS_DEPTH 6, and updates all of them at
@@ -168,7 +168,7 @@ the RTL must take the same ones for the figures to hold.
        and requests the middle switch regardless.
 
 Murphi models
-~~~~~~~~~~~~~
+-------------
 
 The protocol model (``model/murphi/protocol.m``) has two ingress, two middle
 and two egress switches with one port each, one queue entry per ingress switch,
