@@ -1,8 +1,9 @@
 TOP_WORK := $(abspath $(BUILD))/clos_top
 TOP_NETLIST ?= $(BUILD)/synth/clos_top/clos_top.v
 TOP_SDC ?= $(TOP_WORK)/clos_top.sdc
-TILE_LEF ?= $(firstword $(wildcard $(abspath $(TILE))/clos_tile.placed.lef) $(TOP_WORK)/provisional/clos_tile.lef)
-TILE_LIB ?= $(firstword $(wildcard $(abspath $(TILE))/clos_tile_slow.lib) $(TOP_WORK)/provisional/clos_tile_slow.lib)
+TILE_VIEWS := $(abspath $(TILE))/views
+TILE_LEF ?= $(TILE_VIEWS)/clos_tile.lef
+TILE_LIB ?= $(TILE_VIEWS)/clos_tile_slow.lib
 SPINE_HEIGHT ?= 151.2
 TOP_VARIANT ?= spine_$(SPINE_HEIGHT)
 TOP_THREADS ?= 4
@@ -19,20 +20,29 @@ TOP_LOGS = $(TOP_WORK)/logs/asap7/clos_top/$(TOP_VARIANT)
 TOP_OUT = $(TOP_WORK)/$(TOP_VARIANT)
 TOP_IMAGE = QT_QPA_PLATFORM=offscreen TILE_LEF=$(TILE_LEF) openroad -gui -threads $(TOP_THREADS) flow/clos_top/image.tcl
 
-.PHONY: floorplan-top place-top groute-top ir-top ir-tile
+.PHONY: tile-views bump-sources images-top floorplan-top place-top groute-top ir-top ir-tile
 
 # the flow copies the SDC away from its folder, so it gets one that sources the real file
 $(TOP_WORK)/clos_top.sdc: constraints/clos_top.func.sdc
 	mkdir -p $(@D)
 	echo "source $(abspath constraints/clos_top.func.sdc)" > $@
 
-floorplan-top: $(TOP_NETLIST) $(TOP_WORK)/clos_top.sdc
+# the tile's views are only made when missing, so that the top never rebuilds the tile on its own
+tile-views:
+	test -f $(TILE_LEF) -a -f $(TILE_LIB) || $(MAKE) --no-print-directory views-tile
+
+floorplan-top: $(TOP_NETLIST) $(TOP_WORK)/clos_top.sdc tile-views
 	$(TOP_FLOW) synth
 	$(TOP_FLOW) do-floorplan
 	mkdir -p $(TOP_OUT)
 	EXPORT_ODB=$(TOP_RESULTS)/2_floorplan.odb EXPORT_DEF=$(TOP_OUT)/floorplan.def $(LAYPNR) -exit flow/clos_top/export.tcl > $(TOP_OUT)/export.log 2>&1
-	python3 scripts/bumps.py $(TOP_OUT)/floorplan.def --vsrc $(TOP_OUT)/bumps_ --toml $(TOP_OUT)/power_sources.toml --table $(TOP_OUT)/bumps.txt
+	python3 scripts/bumps.py $(TOP_OUT)/floorplan.def --vsrc $(TOP_OUT)/bumps_ --sources $(TOP_OUT)/clos_top.sources.toml \
+	  --table $(TOP_OUT)/bumps.txt
 	IMAGE_DEF=$(TOP_OUT)/floorplan.def IMAGE_FILE=$(TOP_OUT)/floorplan.png IMAGE_WIDTH=1600 IMAGE_POWER=true $(TOP_IMAGE) > $(TOP_OUT)/image.log 2>&1
+
+# the bump sources of sign-off for the current floorplan
+bump-sources: $(TOP_OUT)/floorplan.def
+	python3 scripts/bumps.py $< --sources signoff/clos_top.sources.toml
 
 place-top:
 	$(TOP_FLOW) do-place
@@ -48,30 +58,87 @@ groute-top:
 	LOOPS_REPAIR=$(LOOPS_REPAIR) LOOPS_DIR=$(TOP_OUT)/loops LOOPS_ODB=$(TOP_RESULTS)/5_1_grt.odb LOOPS_SDC=$(TOP_RESULTS)/5_1_grt.sdc LOOPS_TILE_LIB=$(TILE_LIB) \
 	  $(LAYPNR) -threads $(TOP_THREADS) -exit flow/clos_top/loops.tcl > $(TOP_OUT)/loops.log 2>&1
 	cat $(TOP_OUT)/loops/loops.txt
+	COUNT_ODB=$(TOP_RESULTS)/4_cts.odb COUNT_FILE=$(TOP_OUT)/cells.txt $(LAYPNR) -exit flow/clos_top/counts.tcl > $(TOP_OUT)/counts.log 2>&1
+	python3 flow/clos_top/overflow.py $(TOP_REPORTS)/congestion.rpt $(TOP_OUT)/placed.def $(TILE_LEF) | tee $(TOP_OUT)/overflow_regions.txt
+	cat $(TOP_OUT)/cells.txt
 
-# static drop with the power-virus activity, at 1 and 1.25 times its power
-IR_ACTIVITY ?= 0.5
+# pictures of the placed top and of its congestion for the documents
+images-top:
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_TILE_LEF=$(TILE_LEF) IMAGE_DEF=$(TOP_OUT)/placed.def IMAGE_FILE=doc/images/top_placed.png \
+	  IMAGE_WIDTH=600 openroad -gui -threads $(TOP_THREADS) scripts/images.tcl < /dev/null > $(TOP_OUT)/images.log 2>&1
+	$(PYTHON_EXE) scripts/images.py $(TOP_REPORTS)/congestion.rpt $(TOP_OUT)/placed.def $(TILE_LEF) doc/images/top_congestion.png
+	ls -l doc/images/top_placed.png doc/images/top_congestion.png
+
+# Activity of the power virus. The placed netlists of the top and the tile run the testbench's
+# workload in poppy, with the kit's RVT models renamed for the LVT and SLVT cells, and write the
+# activity of the workload's window (FIGURE workload_start_ns and workload_end_ns of the RTL run)
+# as SAIF. The run ends 1 ns after the window on -timeout, once the bench has printed the window's
+# figures, so its exit status is not the bench's.
 IR_VOLTS ?= 0.7
 IR_DIR = $(abspath $(BUILD))/ir
+ACTIVITY = $(IR_DIR)/activity
+ASAP7_MODELS := $(filter-out %/dff.v,$(sort $(wildcard $(ASAP7)/verilog/stdcell/*.v)))
+POPPY_RUN = poppy sim --top clos_top_tb --timescale 1ns/1ps --threads $(TOP_THREADS) --build-threads $(TOP_THREADS) \
+  --seed 1 +test=workload +seed=1 +period_ns=$(SIM_PERIOD_NS)
+
+.PHONY: activity-top
+
+activity-top:
+	mkdir -p $(ACTIVITY)/rtl
+	printf '%s\n' $(abspath $(SIM_RTL) $(SIM_BENCH)) > $(ACTIVITY)/rtl/files.f
+	$(POPPY_RUN) -f $(ACTIVITY)/rtl/files.f --cache $(ACTIVITY)/rtl/cache > $(ACTIVITY)/rtl/workload.log 2>&1
+	grep -q "^BENCH PASS" $(ACTIVITY)/rtl/workload.log
+	EXPORT_ODB=$(TOP_RESULTS)/4_cts.odb EXPORT_DEF=$(ACTIVITY)/clos_top.def EXPORT_NETLIST=$(ACTIVITY)/clos_top.v \
+	  $(LAYPNR) -exit flow/clos_top/export.tcl > $(ACTIVITY)/export.log 2>&1
+	cat $(ASAP7_MODELS) | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' > $(ACTIVITY)/cells_L.v
+	cat $(ASAP7_MODELS) | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' -e 's/altos_/altos_sl_/g' > $(ACTIVITY)/cells_SL.v
+	printf '%s\n' $(ACTIVITY)/cells_L.v $(ACTIVITY)/cells_SL.v $(abspath $(TILE))/placed.v $(ACTIVITY)/clos_top.v \
+	  $(abspath rtl/clos_pkg.sv $(filter-out tb/models/%,$(SIM_BENCH))) > $(ACTIVITY)/files.f
+	start=$$(awk '/^FIGURE workload_start_ns/ {printf "%d", $$3 * 1000}' $(ACTIVITY)/rtl/workload.log); \
+	end=$$(awk '/^FIGURE workload_end_ns/ {printf "%d", $$3 * 1000 + 1000}' $(ACTIVITY)/rtl/workload.log); \
+	$(POPPY_RUN) -f $(ACTIVITY)/files.f --cache $(ACTIVITY)/cache -nospecify \
+	  --activity $(ACTIVITY)/workload.saif --activity-scope clos_top_tb.dut --activity-from $$start -timeout $$end \
+	  > $(ACTIVITY)/workload.log 2>&1; \
+	grep "^FIGURE workload_" $(ACTIVITY)/rtl/workload.log | cmp -s - <(grep "^FIGURE workload_" $(ACTIVITY)/workload.log) \
+	  || { echo "activity-top: the netlists run the workload at other times than the RTL"; exit 1; }; \
+	! grep -q -e ERROR -e "BENCH FAIL" $(ACTIVITY)/workload.log || { grep -m 5 -e ERROR -e "BENCH FAIL" $(ACTIVITY)/workload.log; exit 1; }; \
+	awk -v window=$$((end - start)) '/^\(DURATION/ {found = 1; if ($$2 + 0 < window - 1000 || $$2 + 0 > window) exit 1} END {exit !found}' \
+	  $(ACTIVITY)/workload.saif || { echo "activity-top: the SAIF misses the window"; exit 1; }
+	grep -E "^FIGURE (virus|workload)" $(ACTIVITY)/workload.log
+
+# Static drop of each tile copy and of the top, at 1 and 1.25 times the power of the workload.
+# The top counts every tile at the highest power of the eight.
+TILE_SCOPE = clos_top_tb/dut/gen_tile[$$tile].u_tile
 
 ir-tile:
-	mkdir -p $(IR_DIR)
-	for scale in 1.0 1.25; do \
-	  IR_DIR=$(IR_DIR)/tile/x$$scale IR_ODB=$(TILE_RESULTS)/3_place.odb IR_SDC=$(TILE)/clos_tile.sdc IR_EXTRA_LIBS= \
-	    IR_ACTIVITY=$(IR_ACTIVITY) IR_SCALE=$$scale IR_BLOCK_MW=0 IR_VOLTS=$(IR_VOLTS) IR_SOURCES= \
-	    $(LAYPNR) -threads $(TOP_THREADS) -exit flow/clos_top/ir.tcl > $(IR_DIR)/tile.x$$scale.log 2>&1 || exit 1; \
-	  cat $(IR_DIR)/tile/x$$scale/summary.txt; \
-	done
+	test -f $(ACTIVITY)/workload.saif
+	mkdir -p $(IR_DIR)/tile
+	for tile in 0 1 2 3 4 5 6 7; do for scale in 1.0 1.25; do \
+	  IR_DIR=$(IR_DIR)/tile/$$tile/x$$scale IR_ODB=$(TILE_PLACED) IR_SDC=$(TILE)/clos_tile.sdc IR_EXTRA_LIBS= \
+	    IR_SAIF=$(ACTIVITY)/workload.saif IR_SCOPE="$(TILE_SCOPE)" IR_SCALE=$$scale IR_BLOCK_MW=0 IR_VOLTS=$(IR_VOLTS) IR_SOURCES= \
+	    $(LAYPNR) -threads $(TOP_THREADS) -exit flow/clos_top/ir.tcl > $(IR_DIR)/tile/$$tile.x$$scale.log 2>&1 || exit 1; \
+	done; done
+	for tile in 0 1 2 3 4 5 6 7; do for scale in 1.0 1.25; do \
+	  echo "tile $$tile x$$scale $$(awk '/_mw|_pct/ {printf "%s %s ", $$1, $$2}' $(IR_DIR)/tile/$$tile/x$$scale/summary.txt)"; \
+	done; done | tee $(IR_DIR)/tile/summary.txt
 
-ir-top: $(IR_DIR)/tile/x1.0/summary.txt
-	mkdir -p $(IR_DIR)
+ir-top:
+	test -f $(IR_DIR)/tile/summary.txt
+	mkdir -p $(IR_DIR)/top
+	tile_mw=$$(awk '$$3 == "x1.0" {for (i = 4; i < NF; i += 2) if ($$i == "cells_power_mw" && $$(i + 1) > max) max = $$(i + 1)} END {print max}' \
+	  $(IR_DIR)/tile/summary.txt); \
 	for scale in 1.0 1.25; do \
-	  IR_DIR=$(IR_DIR)/top/x$$scale IR_ODB=$(TOP_RESULTS)/4_cts.odb IR_SDC=$(TOP_RESULTS)/4_cts.sdc IR_EXTRA_LIBS=$(TILE_LIB) \
-	    IR_ACTIVITY=$(IR_ACTIVITY) IR_SCALE=$$scale IR_VOLTS=$(IR_VOLTS) IR_SOURCES=$(TOP_OUT)/bumps_ \
-	    IR_BLOCK_MW=$$(awk '/^cells_power_mw/ {print $$2}' $(IR_DIR)/tile/x1.0/summary.txt) \
+	  IR_DIR=$(IR_DIR)/top/x$$scale IR_ODB=$(TOP_RESULTS)/4_cts.odb IR_SDC=$(TOP_RESULTS)/4_cts.sdc \
+	    IR_EXTRA_LIBS=$(TILE_VIEWS)/clos_tile_typical.lib IR_SAIF=$(ACTIVITY)/workload.saif IR_SCOPE=clos_top_tb/dut \
+	    IR_SCALE=$$scale IR_BLOCK_MW=$$tile_mw IR_VOLTS=$(IR_VOLTS) IR_SOURCES=$(TOP_OUT)/bumps_ \
 	    $(LAYPNR) -threads $(TOP_THREADS) -exit flow/clos_top/ir.tcl > $(IR_DIR)/top.x$$scale.log 2>&1 || exit 1; \
 	  cat $(IR_DIR)/top/x$$scale/summary.txt; \
 	done
-
-$(IR_DIR)/tile/x1.0/summary.txt:
-	$(MAKE) --no-print-directory ir-tile
+	for scale in 1.0 1.25; do for rail in VDD VSS; do \
+	  awk -v scale=$$scale -v rail=$$rail '$$3 == "x" scale {for (i = 4; i < NF; i += 2) if ($$i == rail "_worst_drop_pct" && $$(i + 1) > max) max = $$(i + 1)} \
+	    END {printf "%s", max}' $(IR_DIR)/tile/summary.txt > $(IR_DIR)/tile.$$rail.$$scale; \
+	  awk -v rail=$$rail -v scale=$$scale -v tile=$$(cat $(IR_DIR)/tile.$$rail.$$scale) \
+	    '$$1 == rail "_worst_drop_pct" {printf "x%s %s tile %.3f%% top %.3f%% sum %.3f%%\n", scale, rail, tile, $$2, tile + $$2}' \
+	    $(IR_DIR)/top/x$$scale/summary.txt; \
+	done; done | tee $(IR_DIR)/sum.txt
