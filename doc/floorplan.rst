@@ -6,9 +6,10 @@ eight hardened tiles in two rows of four, with the spine between the rows. The
 lower row (tiles 0 to 3) is placed as drawn and the upper row (tiles 4 to 7)
 mirrored about the x axis, so that every tile has its link pins on the spine
 and its cluster and slice pins on the die edge. The spine holds the top's own
-cells: the 64 link stages, the reset pipeline, the register block, the counters
-and the clock root. This page derives the sizes, the pins, the power grid and
-the bumps, and gives the drop that the first runs measured. The tile's own
+cells: the 64 link stages, the repeaters of the links, the reset pipeline, the
+register block, the counters and the clock root. This page derives the sizes,
+the pins, the power grid and the bumps, and gives the drop and the loop
+delays that the placed top measured. The tile's own
 outline and pins are derived in Gjovik-XBAR timing budgets (section Outline
 and pins).
 
@@ -28,16 +29,16 @@ Die
      - 28.944 x 23.76
      - a quarter of the tile's width and height, at its spine-side corner
    * - Spine
-     - 151.2
+     - 151.2, less 0.24 (below)
      - the wires across the die's vertical centre line (below)
    * - Channel between tiles in a row
-     - 8.64
+     - 8.64, from 8.496 to 9.072 (below)
      - power straps and a few vertical wires, under the limit of 12
    * - Die edge to tile, left and right
-     - 5.76
+     - 5.76 and 5.616
      - register block and scan pins at the ends of the spine
    * - Die edge to tile, top and bottom
-     - 6.48
+     - 6.744 and 6.48
      - 20 rows for the port buffers and the cluster port gating
    * - Die
      - 500.544 x 354.24
@@ -47,14 +48,23 @@ The sizes are multiples of 0.576 um across and 2.16 um up, so that the tiles'
 pins on M3 and M5 lie on the top's tracks, and so do those on M4 in the lower
 row. Mirrored, a pin at height y of the tile lands at the upper tile's top
 edge less y, and the tracks of a horizontal layer only line up again for one
-offset. The upper row is therefore placed 24 nm lower than the plain sum
-gives, which puts the mirrored M4 pins of the notch side on the top's M4
-tracks. The floorplan computes these offsets for each row from the tile's
-pins. No offset of the upper row serves M4 and M6 together: the two track
-grids (48 and 64 nm pitch, 12 and 16 nm offset) only agree where twice the
-offsets agree modulo 16 nm, and they do not. The tile must therefore place the
-pins of its notch side on one horizontal layer, and the floorplan stops with
-an error where they use two.
+offset. The upper row is therefore moved by the few nanometres that put the
+mirrored M4 pins of the notch side on the top's M4 tracks. No offset of the
+upper row serves M4 and M6 together: the two track grids (48 and 64 nm pitch,
+12 and 16 nm offset) only agree where twice the offsets agree modulo 16 nm,
+and they do not. The tile must therefore place the pins of its notch side on
+one horizontal layer, and the floorplan stops with an error where they use
+two.
+
+The pins on the notch floor and wall lie inside the tile's bounding box, and
+the router reaches such a pin only through the gcell (0.57 um square, counted
+from the die origin) that holds it. Where that gcell lies almost wholly inside
+the tile's obstruction, it has no tracks of the pin's direction, and every
+wire into the pins there counts as overflow. Each column of tiles and each row
+is therefore moved by whole track steps (0.144 um across, 0.048 um up) until
+the 0.144 um deep floor and wall pins lie in a gcell of which 45% +- 7% is
+tile and the rest notch. The floorplan computes the moves from the router's
+gcell size (``ROUTER_GCELL``) and prints them.
 
 .. list-table:: Tile places (lower left corner of the bounding box)
    :header-rows: 1
@@ -64,18 +74,28 @@ an error where they use two.
      - y (um)
      - Orientation
    * - 0, 1, 2, 3
-     - 5.76, 130.176, 254.592, 379.008
+     - 5.76, 130.032, 254.88, 379.152
      - 6.48
      - R0
    * - 4, 5, 6, 7
-     - 5.76, 130.176, 254.592, 379.008
-     - 252.696
+     - 5.76, 130.032, 254.88, 379.152
+     - 252.456
      - MX
 
+The columns move by 0, -0.144, +0.288 and +0.144 um from the even pitch, so
+the channels are 8.496, 9.072 and 8.496 um wide. The upper row stands 0.264 um
+lower than the plain sum gives (0.024 um for its tracks and 0.24 um for the
+gcells), which makes the spine 150.936 um high and the upper edge strip
+6.744 um.
+
 The die has rows over its whole core, 1.08 um inside the die edge, less the
-tiles with a halo of 0.54 um. The notches keep no rows, so the clock drop and
-the repeaters meant for them stand at the notch mouths in the spine instead
-(see Open points).
+tiles with a halo of 0.54 um. The notches hold no rows. The placement check
+of the router and of sign-off takes a hardened block as its bounding box,
+because ASAP7's technology LEF has no OVERLAP layer that could give the tile
+an L-shaped outline, so a cell in a notch overlaps the tile (``DPL-0005``).
+The clock drops and the first repeaters of the notch columns therefore stand
+in the rows of the spine at the notch mouth, and the notch is left to the
+wires of its 815 pins.
 
 Spine height
 ~~~~~~~~~~~~
@@ -123,12 +143,12 @@ is about 5,450 nets, which needs 128 um at 42.5 tracks per um and 156 um at 35.
 The spine is 151.2 um (70 x 2.16 um).
 
 Global routes of the placed top at spine heights of 129.6, 140.4, 151.2 and
-162.0 um measured the choice (record top-spine). The overflow in the spine is
-773, 850 and 455 tracks from 140.4 um up and 3,250 at 129.6 um, so the knee lies
-near 135 um. About 2,160 tracks of overflow stay at the notches at every
-height, in the router's cells that hold the tiles' pins on the notch floors and
-walls. The spine stays at 151.2 um, which leaves room for the repeaters that
-timing repair will add to the long links.
+162.0 um measured the choice (record top-spine). The spine stays at 151.2 um
+(less the 0.24 um of the gcell move). With the tile's own views and the link
+repeaters below, the route of the placed top leaves 1,519 tracks of overflow,
+1,482 of them in the spine, 37 at the notches and none over the tiles (record
+top-placement). What is left in the spine lies in the gcell columns under the
+M5 straps, whose via stacks to the rails take M3 and M4 tracks.
 
 Link stages
 ~~~~~~~~~~~
@@ -148,6 +168,57 @@ links, which the placer wants exactly there, were pushed up to 95 um away into
 the edge rows (record top-link-regions). Released after global placement, they
 leave the link stages where they were put and let repair, the clock tree and
 legalization use the rows freely.
+
+Link repeaters
+~~~~~~~~~~~~~~
+
+The tile drives its link outputs weakly: ``up_flit`` has 15.7 kohm of drive
+and a capacitance limit of 23 fF, ``mo_flit`` 6.5 kohm and 92 fF. Left to the
+repair, the 10,368 link wires took 30,330 small buffers at a fixed spacing of
+about 78 um, which crowded the spine (68,641 tracks of overflow) and made the
+egress link 500 ps long. The floorplan therefore repeats the links itself
+before global placement:
+
+* every link net longer than 40 um gets a BUFx8 at its driving tile pin,
+  held during global placement in the link region of that pin's column;
+* from there one BUFx8 for every further 150 um to its farthest load;
+* an availability net gets one such chain for each column of tiles, ending
+  in a buffer in the middle of the spine that drives the lower and the upper
+  tile of that column.
+
+The chains are kept from the repair until it has run. After global
+placement, whose wire length does not change while a repeater slides along
+its chain, the repeaters of each chain are set at even steps along a path
+from its first end across the spine, along a lane and to its second end. The
+lanes are spread evenly over the spine between the link regions, in the order
+of the heights that the placer chose, and each chain starts its steps up to a
+quarter step early or late, so that chains between the same tiles do not
+stack their repeaters into columns that block the horizontal tracks.
+
+.. list-table:: Cells of the top after the clock tree (record top-placement)
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+   * - Synthesized, with 35 tie cells split by the floorplan
+     - 12,342
+   * - Port buffers
+     - 5,553
+   * - Link repeaters (9,258 at driving pins, 10,872 in chains, 256 column
+       buffers)
+     - 20,386
+   * - Buffers of the repair
+     - 666
+   * - Clock tree, root and drops
+     - 720
+   * - Own cells, taps left out
+     - 39,667
+   * - Taps
+     - 13,982
+
+The top holds 2.8 times the planned 14,000 cells of its own and 1.4 times the
+28,000 of the locked size. With eight placed tiles of 34,408 cells each the
+two levels hold about 315,000 cells against the planned 230,000.
 
 Pins
 ----
@@ -182,7 +253,11 @@ Pins
 
 Every switching port gets a buffer in the rows between the die edge and its tile, and
 the cluster port gating stands beside them. The clock root, a BUFx24 cell, is
-fixed at the centre of the spine, and the clock tree is built below it.
+fixed at the centre of the spine, and the clock tree is built below it. Each
+tile's clock pin has a BUFx24 of its own (the clock drop), fixed at the
+crossing of a VDD strap on M5 and one on M6 nearest to the pin, in the spine
+at the notch mouth. The tree builder leaves the net from the drop to the tile
+as it is.
 
 Power grid
 ----------
@@ -207,7 +282,7 @@ the tiles' M6 pins and to the spine's own grid. Signals route on M2 to M7.
    * - M5
      - vertical
      - 0.12, 0.072 apart
-     - 5.4
+     - 10.8, and 1.08 around each clock drop
      - spine, channels and edge rows
    * - M6
      - horizontal
@@ -240,6 +315,15 @@ The grid leaves the notches. Straps of M2 to M6 that would cross a notch are
 cut back to its edge, because there they would block the tiles' pins on the
 notch floor and wall, and no row needs them.
 
+The M5 pairs stand 10.8 um apart. At 5.4 um their via stacks to the rails took
+so many M3 and M4 tracks that the route left 2,646 tracks of overflow in
+columns under them, against 1,580 at 10.8 um (record top-placement). Around
+each clock drop the grid has two more M5 pairs on either side, 1.08 um apart
+and 5.4 um up and down from the drop's row, with the grid's own via stacks to
+every rail and M6 strap that they cross. A clock drop draws about 0.7 mA,
+because the tile's view puts its whole clock network on the pin (694 fF), and
+one via stack per rail carries that badly.
+
 Bumps
 -----
 
@@ -249,156 +333,153 @@ die, 10 across and 7 up, centred on the die. Each rail has 35 bumps, one per
 that rail that pass under the pad, over the pad's full height, in points 2 um
 apart: 1,008 points for each rail. ``scripts/bumps.py`` reads the die and the
 M9 straps from a DEF of the top and writes the sources for the flow's drop
-analysis and the ``sources.VDD`` and ``sources.VSS`` lines of ``[power]`` for
-the sign-off configuration. The floorplan step runs it, and its output
-(``power_sources.toml`` beside the floorplan's DEF) is pasted into
-``signoff/clos_top.toml``.
+analysis. ``make bump-sources`` writes the ``[power]`` sources of sign-off for
+the current floorplan into ``signoff/clos_top.sources.toml``, which the
+sign-off configuration includes.
 
 Static drop
 -----------
 
 The limit is 3% of the supply per rail at 1.25 times the power-virus power,
-shared between the levels because their drops add: 0.6% inside the tile and
-1.8% at the top at the power that sign-off computes (2.4% x 1.25 = 3.0%).
+shared between the levels because their drops add. The plan gave 0.6% to the
+tile and 1.8% to the top at the power that sign-off computes (2.4% x 1.25 =
+3.0%). The measured ratio differs, so the sum is what counts.
 
-The first runs took the placed tile and the top after its clock tree, at the
-typical corner (0.7 V), each rail fed only where sign-off feeds it: the tile at
-its M6 pins, the top at its bumps. Until the testbench's workload gives its own
-activity, every data net toggles 0.5 times a cycle and the clocks at their own
-rate, so the figures are estimates. Each tile counts in the top with the power
-of its own run, placed at its supply pins. The 1.25 runs scale every cell's
-power and the tiles' by 1.25.
+The activity is that of the testbench's workload (``+test=workload``): the
+placed netlists of the top and the tile run it in the simulator, and the
+window from FIGURE ``workload_start_ns`` to ``workload_end_ns`` (205.1 to
+1537.1 ns, an accept rate of 0.80) is written as SAIF. Each net's toggle rate
+and duty go to the pin that drives it, and the timer carries them to the
+loads. Every net of both netlists has its own activity. The drop is computed
+at the typical corner (0.7 V), the tile fed at its M6 pins and the top at the
+M9 straps under its bumps. The top counts each tile at the highest power of
+the eight copies and adds the power of the top wires that the tiles drive.
 
-.. list-table:: Worst static drop, % of 0.7 V (record ir-first)
+.. list-table:: Worst static drop with the workload's activity, % of 0.7 V (record ir-workload)
    :header-rows: 1
 
    * - Level
-     - Power (mW)
+     - Power at 1x (mW)
      - VDD at 1x
      - VSS at 1x
      - VDD at 1.25x
      - VSS at 1.25x
-     - Share at 1x
-   * - tile
-     - 43.7
-     - 0.89
-     - 0.92
-     - 1.11
-     - 1.14
-     - 0.6
+   * - tile (highest of eight)
+     - 13.36
+     - 0.166
+     - 0.165
+     - 0.208
+     - 0.206
    * - top
-     - 77.8 in its cells, 369.8 in the tiles
-     - 1.34
-     - 1.27
-     - 1.68
-     - 1.58
-     - 1.8
+     - 58.7 in its cells, 110.9 in the tiles
+     - 1.445
+     - 1.843
+     - 1.807
+     - 2.304
    * - sum
      -
-     - 2.23
-     - 2.19
-     - 2.79
-     - 2.73
-     - 2.4
+     - 1.611
+     - 2.008
+     - 2.015
+     - 2.510
 
-The sum meets the limit at 1.25 times power with 0.2 points to spare, but the
-measured ratio is not the planned one: the top has 0.5 points in hand, and the
-tile is 0.3 points over its share. The tile's drop is confined to its edges.
-Of 35,379 supply pins, 112 drop more than 0.6%, all in the rows next to the
-spine edge, the notch floor and the notch wall, beyond the last M6 strap. An
-M6 strap pair within about 1 um of those edges would bring them to the level of
-the rest of the tile, whose average drop is 0.17%. The top's grid meets its
-share as drawn. Its worst points are clock buffers in the channels and the
-rows at the notch mouths.
+The sum meets 3% at 1.25 times power on both rails, with 0.49 points to spare
+on VSS. The tile is far inside its share and the top is 0.04 points over its
+share on VSS at 1x. The top's worst points are the eight clock drops (10.1 to
+12.9 mV). More than 15 um from them no pin drops more than 6.7 mV (0.96%),
+and the median is 1.7 mV.
 
 Wires of the loops
 ------------------
 
 Five loops cross the top in one cycle (Gjovik-XBAR timing budgets). The
-table gives, for each part of a loop that runs in the top, the pins farthest
-apart over all tile pairs, and the slowest pair as the placed top has it. The
-placed top has only the repeaters that the slew limits ask for, made of small
-buffers, so its delays are upper bounds. A wire repeated for speed takes about
-0.4 ps per um on M6 (Gjovik-XBAR timing budgets), which gives the estimate in
-the last column.
+table gives, for each part of a loop that runs in the top, the slowest tile
+pair of the highest flit bit at the slow corner with global-route parasitics
+and the tiles' slow views, before any timing repair.
 
-.. list-table:: Top part of each loop, slow corner, spine 151.2 um
+.. list-table:: Top part of each loop, slow corner (record top-placement)
    :header-rows: 1
 
    * - Loop
      - Part
      - Pins apart (um)
-     - Slowest as placed (ps, routed um)
+     - Slowest (ps, routed um)
      - Share (ps)
-     - Repeated estimate (ps)
    * - win
      - link stage to middle switch
-     - 47
-     - 83, 46
+     - 46
+     - 73, 47
      - 40
-     - about 80, mostly the inverter
    * - win
      - ``mi_win`` to ``up_win``
      - 540
-     - 666, 888
+     - 360, 563
      - 210
-     - 216
    * - dispatch
      - ``up_flit`` to link stage
-     - 535
-     - 624, 594
+     - 537
+     - 322, 541
      - 210
-     - 214
    * - availability
      - ``mo_avail`` to eight ``up_avail``
      - 549
-     - 761, 1,099 over the tree
+     - 450, 715 over the tree
      - 240
-     - 220 and the fanout
    * - egress link
      - ``mo_flit`` to ``eg_flit``
      - 572
-     - 561, 699
+     - 374, 579
      - 210
-     - 229
    * - credit
      - ``eg_credit`` to ``mo_credit``
-     - 559
-     - 572, 773
+     - 558
+     - 400, 584
      - 210
-     - 224
 
-The figures take the highest flit bit, whose column lies under the notch.
-The longest distances are near the plan's 530 um, but three shares are
-tight. The link stage's inverter and its wire into the tile take twice the
-40 ps given to them. The egress and credit links run 14 to 19 ps over 210 ps
-even when repeated for speed, because a link between the notches of a lower
-and an upper tile also crosses both notches, 2 x 23.76 um more than between
-spine edges.
+The repeated links take 0.6 to 0.7 ps per um, against the 0.4 ps per um of the
+plan, because a BUFx8 takes 45 to 70 ps at the slow corner and the router puts
+part of the chains on M2 and M4. Every loop part is over its share. A setup
+repair on the global route changes the top parts by -52 to +75 ps.
+
+Pictures
+--------
+
+.. figure:: images/top_placed.png
+
+   The placed top: tiles as their bounding boxes, the link stages in green
+   along the tile edges and the link repeaters in yellow. Made by
+   ``make images-top`` in the run of record top-placement, on commit 4fd9f73
+   with the flow changes of that record.
+
+.. figure:: images/top_congestion.png
+
+   Overflow of the global route of the same run, summed in squares of 3 um:
+   yellow from 1 track, orange from 5, red from 15.
 
 Runs
 ----
 
 The records in ``runs/`` give the runs behind these figures: top-link-regions
-(how the link stages are placed), top-spine (the spine height) and ir-first
-(the first drop runs).
+(how the link stages are placed), top-spine (the spine height), ir-first (the
+first drop runs), top-placement (the tile's own views, the notch fix and the
+link repeaters) and ir-workload (the drop with the workload's activity).
 
 Open points
 -----------
 
-* The tile's notch side has pins on M4 and M6, which no mirror offset puts on
-  the top's tracks together. The runs here used a stand-in tile of the same
-  size with those pins on M4 alone.
-* Two notch floor pins of the tile (``up_flit[60]`` on M3 and
-  ``up_flit[140]`` on M5) touch the notch's inner corner and have no access.
-  The stand-in tile kept its notch floor pins 0.1 um clear of the corner.
-* The tile's timing views do not exist yet, so the runs used a view made
-  from the tile's port budgets, and the loop figures are estimates.
-* The placed top holds 30,344 cells (12,307 from synthesis, 5,553 port
-  buffers and 12,448 repeaters of the slew repair), over the planned 28,000,
-  before the clock tree adds 637 buffers.
-* The notches hold no rows yet, so the clock drop and the repeaters meant for
-  them stand at the notch mouths.
-* The global route leaves overflow at the tiles' pins on the notch floors and
-  walls and along the tile edges next to the middle channel, where the pins
-  lie inside the tile's blocked area at the router's grid.
+* The notches hold no cells, since the placement checks take the tile as its
+  bounding box. A notch can hold cells only if the tile's abstract gives its
+  L outline in a form that the checks read.
+* Every top part of the five loops is over its share (table above), and the
+  clock reaches the top's registers up to 493 ps after the tiles' clock pins,
+  because the tile's views have an ideal clock and the tree builder does not
+  balance the pins against the tiles' insertion delay.
+* The tile's views put its whole clock network on the clock pin (694 fF), and
+  32 ``mo_flit`` pins have no timing arc. Both change the top's clock, timing
+  and drop until the tile has a clock tree.
+* The top holds 39,667 cells of its own against the 28,000 of the locked size.
+* The route leaves 1,519 tracks of overflow, mostly under the M5 straps of
+  the spine, and the placement moves this figure by a few hundred tracks from
+  one change to the next.
+* The drop figures rest on the tile's placement without a clock tree and on
+  the top after its clock tree, not on routed layouts.

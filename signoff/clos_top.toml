@@ -1,4 +1,4 @@
-include = "signoff/clos_top.limits.toml"
+include = ["signoff/clos_top.limits.toml", "signoff/clos_top.sources.toml"]
 design = "designs/clos_top.json"
 
 [files]

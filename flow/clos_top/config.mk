@@ -19,6 +19,8 @@ export EDGE_WIDTH = 5.76
 export EDGE_HEIGHT = 6.48
 export CORE_MARGIN = 1.08
 export LINK_REGION_DEPTH = 16.2
+export ROUTER_GCELL = 0.57
+export NOTCH_GCELL_SHARE = 0.45
 export PRE_FLOORPLAN_TCL = $(here)outline.tcl
 export FOOTPRINT_TCL = $(here)tiles.tcl
 export POST_FLOORPLAN_TCL = $(here)regions.tcl
@@ -26,18 +28,28 @@ export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
 export TAPCELL_TCL = $(here)taps.tcl
 export PDN_TCL = $(here)grid.tcl
+export GRID_M5_PITCH ?= 10.8
 export POST_PDN_TCL = $(here)notches.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# repeaters of the links and clock drops
+export REPEATER_CELL = BUFx8_ASAP7_75t_L
+export REPEATER_SPACING = 150
+export REPEATER_MIN_LENGTH = 40
+export CLOCK_DROP_CELL = BUFx24_ASAP7_75t_L
+export LOCAL_STRAPS = 2
 
 # placement
 export PLACE_DENSITY = 0.15
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(here)release_regions.tcl
+export POST_RESIZE_TCL = $(here)release_chains.tcl
 
 # clock tree and global route
+export PRE_CTS_TCL = $(here)clock_nets.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 

@@ -20,10 +20,61 @@ set_layer_rc -layer M8 -resistance 0.01 -capacitance 0.1
 set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.1
 estimate_parasitics -placement
 
-# The power-virus activity is assumed until the testbench's workload gives its own. Data nets
-# toggle at the rate given and clocks at their own rate.
-set_power_activity -global -activity $::env(IR_ACTIVITY)
-set_power_activity -input -activity $::env(IR_ACTIVITY)
+# Activity of the power virus from the simulation of the placed netlists over the workload's
+# window. The simulator's SAIF names nets, not cell pins, so each net's toggle rate and duty are
+# given to the pin that drives it, and the timer carries them to the loads.
+proc read_net_activity {file scope} {
+  set stack {}
+  set activity {}
+  set duration 0
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    set line [string trim $line]
+    if {[regexp {^\(DURATION (\d+)} $line -> duration]} {
+    } elseif {[regexp {^\(INSTANCE (\S+)} $line -> name]} {
+      lappend stack [string map {\\ {}} $name]
+    } elseif {$line eq "(NET"} {
+      lappend stack NET
+    } elseif {$line eq ")"} {
+      set stack [lrange $stack 0 end-1]
+    } elseif {[join [lrange $stack 0 end-1] /] eq $scope
+              && [regexp {^\((\S+) \(T0 \d+\) \(T1 (\d+)\) \(TX \d+\) \(TC (\d+)\)\)} $line -> name high toggles]} {
+      dict set activity [string map {\\ {}} $name] [list $high $toggles]
+    }
+  }
+  close $handle
+  return [list $duration $activity]
+}
+
+lassign [read_net_activity $::env(IR_SAIF) $::env(IR_SCOPE)] duration activity
+set annotated 0
+set missing 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [string map {\\ {}} [$net getName]]
+  if {![dict exists $activity $name]} {
+    incr missing
+    continue
+  }
+  lassign [dict get $activity $name] high toggles
+  set density [expr {double($toggles) / $duration}]
+  set duty [expr {double($high) / $duration}]
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [sta::db_to_sta_pin $term]
+    }
+  }
+  if {$driver ne ""} {
+    set_power_activity -pins $driver -density $density -duty $duty
+  } else {
+    foreach term [$net getBTerms] {
+      set_power_activity -input_ports [get_ports [$term getName]] -density $density -duty $duty
+    }
+  }
+  incr annotated
+}
+report_activity_annotation > $out/annotation.rpt
 report_power > $out/power.rpt
 
 # Every cell's power times the margin. A hardened block draws its own run's power and that of
@@ -46,7 +97,9 @@ foreach inst [get_cells *] {
 
 set summary [open $out/summary.txt w]
 puts $summary "scale $scale"
-puts $summary "activity $::env(IR_ACTIVITY)"
+puts $summary "activity $::env(IR_SAIF) $::env(IR_SCOPE) [format %.1f [expr {$duration / 1e3}]] ns"
+puts $summary "nets_annotated $annotated"
+puts $summary "nets_missing $missing"
 puts $summary "cells_power_mw [format %.2f [expr {$cells * 1e3}]]"
 puts $summary "blocks_power_mw [format %.2f [expr {$blocks * 1e3}]]"
 

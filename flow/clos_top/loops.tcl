@@ -131,3 +131,9 @@ foreach {loop segment} {win link_to_middle win middle_to_ingress dispatch ingres
   record $loop $segment $pairs
 }
 close $summary
+
+# the worst setup paths of the whole top, with the tiles as their views
+report_worst_slack -max -digits 1 > $out/worst.rpt
+report_tns -digits 1 >> $out/worst.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 >> $out/worst.rpt
+report_checks -path_delay max -fields {slew cap net} -digits 1 >> $out/worst.rpt

@@ -55,3 +55,5 @@ while {$cut} {
   }
 }
 puts "notches: $removed grid shapes cut back"
+
+source [file join [file dirname [info script]] clock_drops.tcl]

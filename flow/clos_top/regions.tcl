@@ -28,6 +28,8 @@ set flit_bits [expr {$flit_bits / $links}]
 set bits_per_group 10
 set groups [expr {$flit_bits / $bits_per_group}]
 
+set link_groups {}
+set control_groups {}
 dict for {tile inst} $tiles {
   set box [$inst getBBox]
   set starts {}
@@ -54,9 +56,14 @@ dict for {tile inst} $tiles {
     } else {
       odb::dbBox_create $region $left [expr {$spine_high - $depth}] $right $spine_high
     }
+
     # the valid flop, clock gate and reset copy join the group over the mi_valid pins
     set control [expr {$left <= $valid_x && $valid_x < $right}]
     set group_object [odb::dbGroup_create $region "link_group_${tile}_$group"]
+    dict set link_groups $tile $group $group_object
+    if {$control} {
+      dict set control_groups $tile $group_object
+    }
     set members 0
     foreach cell [$block getInsts] {
       set name [$cell getName]
@@ -86,6 +93,8 @@ dict for {tile inst} $tiles {
     puts "link region $tile $group: $members cells"
   }
 }
+
+source [file join [file dirname [info script]] repeaters.tcl]
 
 # clock root at the centre of the spine, on a site of the row there
 set centre_x [expr {[[$block getDieArea] xMax] / 2}]

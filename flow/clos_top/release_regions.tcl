@@ -11,3 +11,5 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
   }
 }
+
+source [file join [file dirname [info script]] space_repeaters.tcl]
