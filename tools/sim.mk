@@ -9,7 +9,7 @@ SIM_BENCH := tb/models/icg_model.sv $(sort $(wildcard tb/*.sv))
 SIM_FILES := $(SIM_RTL) $(SIM_BENCH)
 
 # one word per run, NAME or NAME.SEED, the same runs as the bench's plusargs in design.json
-SIM_RUNS := smoke uniform idle workload hotspot apb core_reset apb_reset both_reset both_reset.2 idle_disable starve
+SIM_RUNS := smoke uniform idle workload hotspot apb core_reset apb_reset both_reset reference idle_disable starve
 
 sim_test = $(word 1,$(subst ., ,$1))
 sim_seed = $(or $(word 2,$(subst ., ,$1)),1)
