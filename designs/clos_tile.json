@@ -42,7 +42,11 @@
       "tb/clos_top_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/reference_uniform.txt",
+      "tests/cases/reference_hotspot_5.txt",
+      "tests/cases/reference_hotspot_21.txt"
+    ],
     "seconds": 12,
     "timescale": "1ns/1ps",
     "instance": "dut.gen_tile[0].u_tile",
@@ -56,7 +60,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=both_reset",
-      "+test=both_reset +seed=2",
+      "+test=reference",
       "+test=idle_disable",
       "+test=starve"
     ]

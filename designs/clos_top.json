@@ -54,7 +54,11 @@
       "tb/clos_top_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/reference_uniform.txt",
+      "tests/cases/reference_hotspot_5.txt",
+      "tests/cases/reference_hotspot_21.txt"
+    ],
     "seconds": 12,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -67,14 +71,16 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=both_reset",
-      "+test=both_reset +seed=2",
+      "+test=reference",
       "+test=idle_disable",
       "+test=starve"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/clos_model.cpp",
-  "macros": [],
+  "macros": [
+    "clos_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/clos_top/config.mk",

@@ -10,7 +10,7 @@ THREADS := 4
 CYCLES := 100000
 MURPHI_LIMIT := 300
 
-.PHONY: model reference murphi clean FORCE rumur-installed
+.PHONY: model reference murphi trace clean FORCE rumur-installed
 .SECONDARY:
 
 model: $(BUILD)/summary.txt
@@ -52,6 +52,19 @@ $(BUILD)/reference_%.log: $(BUILD)/clos_model FORCE
 	mv $@.tmp $@
 
 reference: $(REFERENCE:%=$(BUILD)/reference_%.log)
+
+# expected handshakes and deliveries of the testbench's reference run, written from the project's root
+TRACES := uniform hotspot_5 hotspot_21
+TRACE_ARGS_uniform := --pattern uniform --cycles 512 --seed 1
+TRACE_ARGS_hotspot_5 := --pattern hotspot --slice 5 --cycles 128
+TRACE_ARGS_hotspot_21 := --pattern hotspot --slice 21 --cycles 128
+
+trace: $(TRACES:%=trace-%)
+
+trace-%: $(BUILD)/clos_model FORCE
+	cd $(MODEL_DIR)/.. && $(BUILD)/clos_model $(TRACE_ARGS_$*) --trace tests/cases/reference_$*.txt \
+	  > $(BUILD)/trace_$*.log || { cat $(BUILD)/trace_$*.log; exit 1; }
+	@grep -E '^(losses|check) ' $(BUILD)/trace_$*.log
 
 # murphi models, each run against a time limit
 MURPHI := protocol matcher matcher_noreset matcher_one_egress matcher_one_egress_noreset

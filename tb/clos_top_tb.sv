@@ -7,9 +7,12 @@ module clos_top_tb;
   localparam int WAIT_BOUND = 600 * QUEUE_DEPTH;
   localparam int IDLE_LATENCY = 6;
   localparam int LATENCY_LIMIT = 11;
+  localparam int BURST_LENGTH = 3 * QUEUE_DEPTH;
+  localparam int VIRUS_WINDOW = 1500;
   localparam real THROUGHPUT_LIMIT = 0.70;
   localparam logic [31:0] ID_VALUE = {ID_CODE, 8'(EGRESS_DEPTH), 8'(QUEUE_DEPTH)};
   localparam logic [CLUSTERS-1:0] ALL_PORTS = '1;
+  localparam realtime NEVER = 1.0e15;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -23,7 +26,14 @@ module clos_top_tb;
   // the apb clock starts at an odd phase so that its edges drift across the core clock
   localparam realtime PCLK_PERIOD = 10.0;
   localparam realtime PCLK_OFFSET = 3.217;
-  localparam realtime ROUND_NS = 65.0;
+  localparam realtime ROUND_NS = 60.0;
+
+  // interface limits of the crossing
+  localparam realtime IN_FORCE_NS = 70.0;
+  localparam realtime STATUS_AGE_NS = 90.0;
+  localparam realtime READY_NS = 2.0 * ROUND_NS;
+  localparam int READY_CYCLES = 9;
+  localparam realtime APB_READY_NS = 3.0 * PCLK_PERIOD;
 
   // ports
   logic clk = 1'b0;
@@ -140,7 +150,7 @@ module clos_top_tb;
   endfunction
 
   // traffic settings
-  typedef enum int {DEST_RANDOM, DEST_SWEEP, DEST_VIRUS, DEST_FIXED} dest_rule_t;
+  typedef enum int {DEST_RANDOM, DEST_SWEEP, DEST_VIRUS, DEST_FIXED, DEST_SPREAD} dest_rule_t;
 
   logic [CLUSTERS-1:0] gen_sources = '0;
   int gen_rate = 0;
@@ -162,6 +172,8 @@ module clos_top_tb;
   logic [63:0] pattern [CLUSTERS];
   longint handshakes [CLUSTERS];
   realtime last_handshake [CLUSTERS];
+  longint in_flight [CLUSTERS];
+  realtime ready_from [CLUSTERS];
 
   // scoreboard
   longint pending [logic [FLIT_WIDTH-1:0]];
@@ -183,6 +195,9 @@ module clos_top_tb;
   longint window_accepted = 0;
   longint window_cycles = 0;
   longint slice_deliveries [CLUSTERS];
+  realtime last_delivery = 0.0;
+  int burst_port = -1;
+  longint burst_edges [$];
 
   initial begin
     for (int c = 0; c < CLUSTERS; c++) begin
@@ -193,11 +208,63 @@ module clos_top_tb;
       sequence_number[c] = '0;
       handshakes[c] = 0;
       last_handshake[c] = 0.0;
+      in_flight[c] = 0;
+      ready_from[c] = NEVER;
       source_wait_max[c] = 0;
       slice_deliveries[c] = 0;
       pattern[c] = '0;
     end
   end
+
+  // reference run, flits keyed by cluster and sequence number
+  int reference_slice [int];
+  longint reference_accept [int];
+  longint reference_deliver [int];
+  int reference_count [CLUSTERS];
+  int reference_next [CLUSTERS];
+  int reference_key [logic [FLIT_WIDTH-1:0]];
+  longint reference_flits = 0;
+  longint reference_losses = 0;
+  longint reference_last = 0;
+  bit reference_armed = 1'b0;
+  bit reference_on = 1'b0;
+  longint reference_start = 0;
+  longint reference_seen = 0;
+  longint reference_mismatches = 0;
+  longint reference_total_mismatches = 0;
+
+  function automatic int flit_key(int c, int k);
+    return c * 65536 + k;
+  endfunction
+
+  function automatic void reference_mismatch(string text);
+    reference_mismatches++;
+    if (reference_mismatches <= 8)
+      $display("reference mismatch at edge %0d: %s", cycle - reference_start, text);
+  endfunction
+
+  function automatic void reference_accepted(int c, logic [FLIT_WIDTH-1:0] flit);
+    int k;
+    longint edge_index;
+    k = int'(flit[55:32]);
+    edge_index = cycle - reference_start;
+    reference_key[flit] = flit_key(c, k);
+    if (edge_index != reference_accept[flit_key(c, k)])
+      reference_mismatch($sformatf("flit %0d of cluster %0d accepted, the model accepts it at edge %0d", k, c,
+                                   reference_accept[flit_key(c, k)]));
+  endfunction
+
+  function automatic void reference_delivered(int s, logic [FLIT_WIDTH-1:0] flit);
+    int key;
+    longint edge_index;
+    key = reference_key[flit];
+    reference_key.delete(flit);
+    reference_seen++;
+    edge_index = cycle - reference_start;
+    if (edge_index != reference_deliver[key] || s != reference_slice[key])
+      reference_mismatch($sformatf("flit %0d of cluster %0d delivered at slice %0d, the model delivers it at edge %0d",
+                                   key % 65536, key / 65536, s, reference_deliver[key]));
+  endfunction
 
   // every flit carries its source in data bits 62:58, inverted when bit 63 is set
   function automatic int source_of(logic [FLIT_WIDTH-1:0] flit);
@@ -214,10 +281,15 @@ module clos_top_tb;
     pending[flit] = cycle;
     accepted_total++;
     handshakes[c]++;
+    in_flight[c]++;
     sent[c]++;
     last_handshake[c] = $realtime - period_ns / 2.0;
     if (count_window)
       window_accepted++;
+    if (c == burst_port)
+      burst_edges.push_back(cycle);
+    if (reference_on)
+      reference_accepted(c, flit);
   endfunction
 
   function automatic void deliver_flit(int s, logic [FLIT_WIDTH-1:0] flit);
@@ -234,16 +306,20 @@ module clos_top_tb;
     end
     latency = int'(cycle - pending[flit]);
     pending.delete(flit);
+    if (reference_key.exists(flit))
+      reference_delivered(s, flit);
     delivered_total++;
     delivered_since_reset++;
+    last_delivery = $realtime - period_ns / 2.0;
     slice_deliveries[s]++;
     source = source_of(flit);
+    in_flight[source]--;
     if (latency > source_wait_max[source])
       source_wait_max[source] = latency;
     if (latency_max == 0 || latency > latency_max)
       latency_max = latency;
     if (check_idle_latency && latency != IDLE_LATENCY)
-      fail($sformatf("flit %h took %0d cycles in an idle network, not %0d", flit, latency, IDLE_LATENCY));
+      fail($sformatf("flit %h took %0d cycles without contention, not %0d", flit, latency, IDLE_LATENCY));
     if (age_limit > 0 && latency > age_limit) begin
       over_limit++;
       if (over_limit == 1)
@@ -259,6 +335,8 @@ module clos_top_tb;
     discarded_total += pending.size();
     pending.delete();
     delivered_since_reset = 0;
+    for (int c = 0; c < CLUSTERS; c++)
+      in_flight[c] = 0;
   endfunction
 
   // report the first flit that outlives the bound, the rest show up in the count at delivery
@@ -283,6 +361,7 @@ module clos_top_tb;
       DEST_SWEEP: dest = (c + n) % CLUSTERS;
       DEST_VIRUS: dest = 4 * ((c / 4 + c % 4 + n) % 8) + c % 4;
       DEST_FIXED: dest = gen_fixed_dest;
+      DEST_SPREAD: dest = PORTS * ((c / PORTS + n) % TILES) + (c + n) % PORTS;
       default: dest = int'(traffic_random() % CLUSTERS);
     endcase
     return dest;
@@ -304,6 +383,14 @@ module clos_top_tb;
       header = traffic_random();
     end
     return {header[10:0], 5'(dest), data};
+  endfunction
+
+  function automatic logic [FLIT_WIDTH-1:0] reference_flit(int c, int k);
+    logic [63:0] data;
+    logic [31:0] header;
+    data = {1'b0, 5'(c), 2'b00, 24'(k), traffic_random()};
+    header = traffic_random();
+    return {header[10:0], 5'(reference_slice[flit_key(c, k)]), data};
   endfunction
 
   // core side: handshakes, deliveries and the next inputs, half a cycle away from the edges
@@ -328,6 +415,14 @@ module clos_top_tb;
           deliver_flit(s, sl_flit[s*FLIT_WIDTH +: FLIT_WIDTH]);
       if (!rst_n && reset_edges == 6)
         discard_all();
+
+      // an allowed port with a free entry is ready, and an entry is free while fewer flits are undelivered
+      for (int c = 0; c < CLUSTERS; c++)
+        if (rst_n && $realtime - period_ns / 2.0 >= ready_from[c] && in_flight[c] < QUEUE_DEPTH
+            && cl_ready[c] !== 1'b1) begin
+          fail($sformatf("cluster port %0d is not ready with %0d flits undelivered", c, in_flight[c]));
+          ready_from[c] = NEVER;
+        end
       if (age_limit > 0 && cycle % 16 == 0)
         check_ages();
       if (count_window)
@@ -335,6 +430,10 @@ module clos_top_tb;
     end
 
     // next inputs
+    if (reference_armed && !reference_on) begin
+      reference_on = 1'b1;
+      reference_start = cycle;
+    end
     next_valid = '0;
     next_flit = cl_flit;
     for (int c = 0; c < CLUSTERS; c++) begin
@@ -349,6 +448,10 @@ module clos_top_tb;
         single_request[c] = 1'b0;
         next_valid[c] = 1'b1;
         next_flit[c*FLIT_WIDTH +: FLIT_WIDTH] = make_flit(c, single_dest[c]);
+      end else if (reference_on && reference_next[c] < reference_count[c]) begin
+        next_valid[c] = 1'b1;
+        next_flit[c*FLIT_WIDTH +: FLIT_WIDTH] = reference_flit(c, reference_next[c]);
+        reference_next[c]++;
       end else if (!drain && gen_sources[c] && (gen_limit == 0 || sent[c] < gen_limit)
                    && cycle % gen_period == gen_phase[c]
                    && (gen_rate >= 256 || traffic_random() % 256 < gen_rate)) begin
@@ -371,6 +474,7 @@ module clos_top_tb;
     end
 
   realtime last_write_edge = 0.0;
+  realtime last_read_sample = 0.0;
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic error, input bit at_once = 1'b0);
@@ -395,6 +499,7 @@ module clos_top_tb;
       fail($sformatf("APB access to %h waited %0d cycles", address, waits));
     rdata = apb_prdata;
     error = apb_pslverr;
+    last_read_sample = $realtime;
     if ($isunknown(error) || (!write && $isunknown(rdata)))
       fail($sformatf("APB access to %h returns unknown data %h or error %b", address, rdata, error));
     @(posedge pclk);
@@ -413,12 +518,44 @@ module clos_top_tb;
       fail($sformatf("read of %h completes with apb_pslverr", address));
   endtask
 
+  // enables as written, and the time from which each port must be allowed in the core
+  logic ctrl_value = 1'b1;
+  logic [CLUSTERS-1:0] port_en_value = '1;
+
+  function automatic logic [CLUSTERS-1:0] allowed_ports();
+    return ctrl_value ? port_en_value : '0;
+  endfunction
+
+  function automatic void stop_ports(input logic [CLUSTERS-1:0] ports);
+    for (int c = 0; c < CLUSTERS; c++)
+      if (ports[c])
+        ready_from[c] = NEVER;
+  endfunction
+
+  function automatic void allow_ports(input logic [CLUSTERS-1:0] ports, input realtime from);
+    for (int c = 0; c < CLUSTERS; c++)
+      if (ports[c])
+        ready_from[c] = from;
+  endfunction
+
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] unused;
     logic error;
+    logic [CLUSTERS-1:0] old_allowed;
+    bit enables;
+    old_allowed = allowed_ports();
+    enables = address[11:2] == ADDR_CTRL[11:2] || address[11:2] == ADDR_PORT_EN[11:2];
+    if (address[11:2] == ADDR_CTRL[11:2])
+      ctrl_value = data[0];
+    if (address[11:2] == ADDR_PORT_EN[11:2])
+      port_en_value = data;
+    if (enables)
+      stop_ports(old_allowed & ~allowed_ports());
     apb_access(1'b1, address, data, unused, error);
     if (error !== 1'b0)
       fail($sformatf("write of %h to %h completes with apb_pslverr", data, address));
+    if (enables)
+      allow_ports(allowed_ports() & ~old_allowed, last_write_edge + IN_FORCE_NS);
   endtask
 
   task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string what,
@@ -455,8 +592,6 @@ module clos_top_tb;
   endtask
 
   // apply the enables, and forbid handshakes on stopped ports once STATUS shows them in force
-  logic ctrl_value = 1'b1;
-  logic [CLUSTERS-1:0] port_en_value = '1;
   realtime disable_ns_max = 0.0;
 
   task automatic configure(input bit network, input logic [CLUSTERS-1:0] ports, input string what,
@@ -471,13 +606,11 @@ module clos_top_tb;
     written = $realtime;
     if (network != ctrl_value) begin
       reg_write(ADDR_CTRL, {31'b0, network});
-      ctrl_value = network;
       written = last_write_edge;
       changed = 1'b1;
     end
     if (ports != port_en_value) begin
       reg_write(ADDR_PORT_EN, ports);
-      port_en_value = ports;
       written = changed ? written : last_write_edge;
       changed = 1'b1;
     end
@@ -491,7 +624,7 @@ module clos_top_tb;
       if (changed && stopped[c] && !forbidden[c] && last_handshake[c] > written) begin
         if (last_handshake[c] - written > disable_ns_max)
           disable_ns_max = last_handshake[c] - written;
-        if (last_handshake[c] > written + 2.0 * ROUND_NS)
+        if (last_handshake[c] > written + IN_FORCE_NS)
           fail($sformatf("%s: cluster port %0d accepted %.1f ns after the write", what, c, last_handshake[c] - written));
       end
     forbidden = stopped;
@@ -506,19 +639,23 @@ module clos_top_tb;
   task automatic wait_ready(input logic [CLUSTERS-1:0] mask, input realtime since, input realtime limit,
                             input string what);
     logic [CLUSTERS-1:0] seen;
+    realtime rise;
     seen = cl_ready;
+    rise = $realtime;
     while ((seen & mask) != mask) begin
       @(negedge clk);
       seen = seen | cl_ready;
-      if ($realtime - since > limit + 2.0 * ROUND_NS) begin
-        fail($sformatf("%s: cluster ports %h not ready %.1f ns after the reset", what, mask & ~seen, $realtime - since));
+      rise = $realtime - period_ns / 2.0;
+      if (rise - since > limit + 2.0 * ROUND_NS) begin
+        fail($sformatf("%s: cluster ports %h not ready %.1f ns after the reset", what, mask & ~seen, rise - since));
         return;
       end
     end
-    if ($realtime - since > limit)
-      fail($sformatf("%s: cl_ready rose %.1f ns after the reset, over %.1f ns", what, $realtime - since, limit));
-    if ($realtime - since > ready_ns_max)
-      ready_ns_max = $realtime - since;
+    if (rise - since > limit)
+      fail($sformatf("%s: cl_ready rose %.1f ns after the reset, over %.1f ns", what, rise - since, limit));
+    if (rise - since > ready_ns_max)
+      ready_ns_max = rise - since;
+    allow_ports(mask, $realtime);
   endtask
 
   task automatic drain_network(input string what);
@@ -575,21 +712,28 @@ module clos_top_tb;
   task automatic core_reset(input int length);
     @(negedge clk);
     rst_n = 1'b0;
+    stop_ports(ALL_PORTS);
     repeat (length) @(negedge clk);
     rst_n = 1'b1;
     reset_released = $realtime;
+    allow_ports(allowed_ports(), reset_released + READY_NS + READY_CYCLES * period_ns);
   endtask
 
   // disabled ports may come back once the reset values can reach the core
   task automatic apb_reset();
+    realtime start;
     @(negedge pclk);
     presetn = 1'b0;
+    start = $realtime;
     repeat (4) @(negedge pclk);
     presetn = 1'b1;
     reset_released = $realtime;
     ctrl_value = 1'b1;
     port_en_value = '1;
     forbidden = '0;
+    for (int c = 0; c < CLUSTERS; c++)
+      if (ready_from[c] > start)
+        ready_from[c] = reset_released + APB_READY_NS + READY_NS;
   endtask
 
   task automatic wait_apb_ready();
@@ -612,7 +756,7 @@ module clos_top_tb;
     rst_n = 1'b1;
     @(negedge pclk);
     presetn = 1'b1;
-    wait_ready(ALL_PORTS, $realtime, 3.0 * PCLK_PERIOD + 2.0 * ROUND_NS + 8.0 * period_ns, "power-up");
+    wait_ready(ALL_PORTS, $realtime, APB_READY_NS + READY_NS + READY_CYCLES * period_ns, "power-up");
     apb_monitor_on = 1'b1;
   endtask
 
@@ -621,7 +765,7 @@ module clos_top_tb;
     logic [31:0] losses;
     stop_traffic();
     drain_network(what);
-    #(4.0 * ROUND_NS);
+    #(STATUS_AGE_NS);
     reg_expect(ADDR_STATUS, STATUS_IDLE | STATUS_APPLIED, "STATUS after the drain");
     reg_expect(ADDR_DELIVERED, delivered_since_reset[31:0], "DELIVERED after the drain");
     reg_read(ADDR_LOSSES, losses);
@@ -637,7 +781,7 @@ module clos_top_tb;
   endtask
 
   task automatic read_losses(output logic [31:0] losses);
-    #(4.0 * ROUND_NS);
+    #(STATUS_AGE_NS);
     reg_read(ADDR_LOSSES, losses);
   endtask
 
@@ -710,19 +854,48 @@ module clos_top_tb;
           fail($sformatf("single flit from cluster %0d to slice %0d not delivered", c, single_dest[c]));
         wait_cycles(4);
       end
-    check_idle_latency = 1'b0;
     $display("FIGURE idle_latency %0d", latency_max);
     if (latency_max > LATENCY_LIMIT)
       fail($sformatf("idle latency %0d is over %0d", latency_max, LATENCY_LIMIT));
+
+    // back-to-back bursts, each entry freed at E4 and written again at E5
+    for (int c = 0; c < CLUSTERS; c++) begin
+      longint start;
+      burst_port = c;
+      burst_edges.delete();
+      sent[c] = 0;
+      gen_dest_rule = DEST_SPREAD;
+      gen_rate = 256;
+      gen_limit = BURST_LENGTH;
+      gen_sources = 32'h1 << c;
+      start = cycle;
+      while ((sent[c] < BURST_LENGTH || pending.size() > 0) && cycle - start < 4 * BURST_LENGTH + 10 * LATENCY_LIMIT)
+        @(negedge clk);
+      stop_traffic();
+      if (burst_edges.size() != BURST_LENGTH || pending.size() > 0)
+        fail($sformatf("burst of cluster %0d: %0d of %0d flits accepted, %0d undelivered", c, burst_edges.size(),
+                       BURST_LENGTH, pending.size()));
+      foreach (burst_edges[k])
+        if (burst_edges[k] - burst_edges[0] != k + k / QUEUE_DEPTH) begin
+          fail($sformatf("burst of cluster %0d: flit %0d accepted %0d cycles after the first, expected %0d", c, k,
+                         burst_edges[k] - burst_edges[0], k + k / QUEUE_DEPTH));
+          break;
+        end
+      wait_cycles(4);
+    end
+    burst_port = -1;
+    check_idle_latency = 1'b0;
     read_losses(losses);
     if (losses != 0)
-      fail($sformatf("LOSSES reads %0d after single flits only", losses));
+      fail($sformatf("LOSSES reads %0d after single flits and bursts from one port", losses));
   endtask
 
   // power virus
   task automatic test_workload();
     real rate;
     realtime start;
+    longint count_before [CLUSTERS];
+    logic [31:0] losses;
     stop_traffic();
     for (int c = 0; c < CLUSTERS; c++) begin
       sent[c] = 0;
@@ -732,21 +905,32 @@ module clos_top_tb;
     gen_dest_rule = DEST_VIRUS;
     gen_rate = 256;
     gen_sources = ALL_PORTS;
+    check_idle_latency = 1'b1;
     wait_cycles(100);
     window_accepted = 0;
     window_cycles = 0;
     start = $realtime;
     count_window = 1'b1;
-    wait_cycles(1500);
+    for (int c = 0; c < CLUSTERS; c++)
+      count_before[c] = handshakes[c];
+    wait_cycles(VIRUS_WINDOW);
     count_window = 1'b0;
     rate = real'(window_accepted) / (real'(CLUSTERS) * real'(window_cycles));
     $display("FIGURE virus_accept_rate %.3f", rate);
     $display("FIGURE workload_start_ns %.1f", start);
     $display("FIGURE workload_end_ns %.1f", $realtime);
-    if (window_accepted == 0)
-      fail("no flit accepted under the virus pattern");
+
+    // the virus flits never meet, so every port runs at the cap of QUEUE_DEPTH flits in five cycles
+    for (int c = 0; c < CLUSTERS; c++)
+      if (handshakes[c] - count_before[c] != QUEUE_DEPTH * VIRUS_WINDOW / 5)
+        fail($sformatf("cluster port %0d accepted %0d flits in %0d cycles of the virus, expected %0d", c,
+                       handshakes[c] - count_before[c], VIRUS_WINDOW, QUEUE_DEPTH * VIRUS_WINDOW / 5));
+    stop_traffic();
     drain_network("workload");
-    gen_virus_data = 1'b0;
+    check_idle_latency = 1'b0;
+    read_losses(losses);
+    if (losses != 0)
+      fail($sformatf("LOSSES reads %0d after the virus pattern", losses));
   endtask
 
   // every cluster to one slice
@@ -778,6 +962,8 @@ module clos_top_tb;
   endtask
 
   // registers, enables and counters
+  realtime status_age_max = 0.0;
+
   task automatic test_apb();
     logic [31:0] values [4];
     logic [11:0] unmapped [7];
@@ -826,6 +1012,32 @@ module clos_top_tb;
     reg_expect(ADDR_CTRL, 32'h1, "CTRL after unmapped writes");
     reg_expect(ADDR_PORT_EN, 32'hFFFF_FFFF, "PORT_EN after unmapped writes");
 
+    // a single delivery shows in DELIVERED within the age of a status copy, at several phases of the round
+    for (int round = 0; round < 8; round++) begin
+      logic [31:0] count;
+      longint target;
+      longint start;
+      realtime stale;
+      repeat (test_random(6)) @(negedge pclk);
+      target = delivered_since_reset + 1;
+      single_dest[4 * round] = 31 - 3 * round;
+      single_request[4 * round] = 1'b1;
+      start = cycle;
+      while (delivered_since_reset < target && cycle - start < 10 * LATENCY_LIMIT)
+        @(negedge clk);
+      stale = 0.0;
+      do begin
+        reg_read(ADDR_DELIVERED, count);
+        if (count != 32'(target))
+          stale = last_read_sample - last_delivery;
+      end while (count != 32'(target) && stale < 2.0 * STATUS_AGE_NS);
+      if (stale > status_age_max)
+        status_age_max = stale;
+      if (stale >= STATUS_AGE_NS)
+        fail($sformatf("DELIVERED still reads %0d %.1f ns after delivery %0d", count, stale, target));
+    end
+    $display("FIGURE status_age_ns %.1f", status_age_max);
+
     // two ports off in mid-traffic
     start_traffic(192, 64);
     wait_cycles(200);
@@ -845,7 +1057,7 @@ module clos_top_tb;
     if (pending.size() > 0)
       fail($sformatf("%0d flits still queued with the network off", pending.size()));
     wait_status(STATUS_IDLE | STATUS_APPLIED, 8 * ROUND_NS, "network off and idle");
-    #(4.0 * ROUND_NS);
+    #(STATUS_AGE_NS);
     reg_expect(ADDR_DELIVERED, delivered_since_reset[31:0], "DELIVERED with the network off");
     configure(1'b1, ALL_PORTS, "network on");
     wait_cycles(300);
@@ -866,7 +1078,7 @@ module clos_top_tb;
         begin
           @(negedge pclk);
           core_reset(length);
-          wait_ready(32'h7FFF_FFFF, reset_released, 2.0 * ROUND_NS + 8.0 * period_ns, "core reset");
+          wait_ready(32'h7FFF_FFFF, reset_released, READY_NS + READY_CYCLES * period_ns, "core reset");
         end
         begin
           @(negedge pclk);
@@ -949,7 +1161,7 @@ module clos_top_tb;
   task automatic test_both_reset();
     logic [11:0] first [3];
     first = '{ADDR_STATUS, ADDR_DELIVERED, ADDR_LOSSES};
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 6; round++) begin
       logic [CLUSTERS-1:0] ports;
       ports = ALL_PORTS;
       for (int k = 0; k < 3; k++)
@@ -962,6 +1174,7 @@ module clos_top_tb;
       do @(negedge clk); while (!pclk_phase_within(1.5, 7.5));
       rst_n = 1'b0;
       presetn = 1'b0;
+      stop_ports(ALL_PORTS);
       forbidden = '0;
       ctrl_value = 1'b1;
       port_en_value = '1;
@@ -980,11 +1193,11 @@ module clos_top_tb;
       fork
         begin
           wait_apb_ready();
-          reg_expect(first[round], 32'h0, "status copy in the first access after both resets", 1'b1);
+          reg_expect(first[round % 3], 32'h0, "status copy in the first access after both resets", 1'b1);
           reg_expect(ADDR_CTRL, 32'h1, "CTRL after both resets");
           reg_expect(ADDR_PORT_EN, 32'hFFFF_FFFF, "PORT_EN after both resets");
         end
-        wait_ready(ALL_PORTS, reset_released, 3.0 * PCLK_PERIOD + 2.0 * ROUND_NS + 8.0 * period_ns, "both resets");
+        wait_ready(ALL_PORTS, reset_released, APB_READY_NS + READY_NS + READY_CYCLES * period_ns, "both resets");
       join
       wait_cycles(200);
     end
@@ -1040,6 +1253,116 @@ module clos_top_tb;
       fail("LOSSES reads 0 after the starvation pattern");
   endtask
 
+  // flits of the cycle model, each with its handshake and delivery edge
+  task automatic load_reference(input string file);
+    int fd;
+    string line;
+    string word;
+    int value;
+    int rows;
+    int delivery, slice, source, k, handshake;
+    reference_slice.delete();
+    reference_accept.delete();
+    reference_deliver.delete();
+    reference_flits = 0;
+    reference_losses = 0;
+    reference_last = 0;
+    rows = 0;
+    for (int c = 0; c < CLUSTERS; c++)
+      reference_count[c] = 0;
+    fd = $fopen(file, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot read %s", file));
+      return;
+    end
+    while ($fgets(line, fd) > 0) begin
+      if (line.len() == 0 || line[0] == "#")
+        continue;
+      if ($sscanf(line, "%d %d %d %d %d", delivery, slice, source, k, handshake) == 5) begin
+        reference_slice[flit_key(source, k)] = slice;
+        reference_accept[flit_key(source, k)] = handshake;
+        reference_deliver[flit_key(source, k)] = delivery;
+        if (k >= reference_count[source])
+          reference_count[source] = k + 1;
+        if (delivery > reference_last)
+          reference_last = delivery;
+        rows++;
+      end else if ($sscanf(line, "%s %d", word, value) == 2) begin
+        if (word == "flits")
+          reference_flits = value;
+        else if (word == "losses")
+          reference_losses = value;
+      end
+    end
+    $fclose(fd);
+    if (rows == 0 || rows != reference_flits)
+      fail($sformatf("%s holds %0d flits, its count line says %0d", file, rows, reference_flits));
+    for (int c = 0; c < CLUSTERS; c++)
+      for (int n = 0; n < reference_count[c]; n++)
+        if (!reference_slice.exists(flit_key(c, n))) begin
+          fail($sformatf("%s has no flit %0d of cluster %0d", file, n, c));
+          return;
+        end
+  endtask
+
+  // present the model's flits from an idle network, and compare every handshake and delivery
+  task automatic reference_pass(input string file, input string what);
+    longint start;
+    logic [31:0] losses;
+    load_reference(file);
+    if (cl_valid != '0)
+      fail($sformatf("%s: clusters still present flits before the reference flits", what));
+    for (int c = 0; c < CLUSTERS; c++)
+      reference_next[c] = 0;
+    reference_seen = 0;
+    reference_mismatches = 0;
+    reference_key.delete();
+    reference_armed = 1'b1;
+    start = cycle;
+    while (reference_seen < reference_flits && cycle - start < reference_last + WAIT_BOUND)
+      @(negedge clk);
+    reference_armed = 1'b0;
+    reference_on = 1'b0;
+    $display("%s: %0d flits, %0d handshakes or deliveries differ from the cycle model", what, reference_flits,
+             reference_mismatches);
+    reference_total_mismatches += reference_mismatches;
+    if (reference_seen < reference_flits)
+      fail($sformatf("%s: %0d of %0d reference flits delivered", what, reference_seen, reference_flits));
+    if (reference_mismatches > 0)
+      fail($sformatf("%s: %0d handshakes or deliveries differ from the cycle model", what, reference_mismatches));
+
+    // counters since the core reset hold the reference flits alone
+    #(STATUS_AGE_NS);
+    reg_expect(ADDR_DELIVERED, 32'(reference_flits), $sformatf("DELIVERED %s", what));
+    reg_read(ADDR_LOSSES, losses);
+    if (losses != 32'(reference_losses))
+      fail($sformatf("%s: LOSSES reads %0d, the cycle model counts %0d", what, losses, reference_losses));
+  endtask
+
+  // the core reset must return every pointer and flag to its reset value
+  task automatic reset_for_reference(input bit scramble);
+    if (scramble) begin
+      start_traffic(256, 0);
+      wait_cycles(300);
+      stop_traffic();
+    end
+    drain = 1'b1;
+    core_reset(16);
+    wait_ready(ALL_PORTS, reset_released, READY_NS + READY_CYCLES * period_ns, "core reset");
+    drain = 1'b0;
+  endtask
+
+  task automatic test_reference();
+    reference_pass("tests/cases/reference_uniform.txt", "uniform traffic from power-up");
+    reset_for_reference(1'b1);
+    reference_pass("tests/cases/reference_hotspot_5.txt", "hot spot on slice 5 after a core reset");
+    reset_for_reference(1'b0);
+    reference_pass("tests/cases/reference_hotspot_21.txt", "hot spot on slice 21 after a core reset");
+    reset_for_reference(1'b0);
+    reference_pass("tests/cases/reference_uniform.txt", "uniform traffic after a core reset");
+    $display("FIGURE reference_mismatches %0d", reference_total_mismatches);
+  endtask
+
   // run control
   string test_name = "smoke";
   int seed = 1;
@@ -1079,6 +1402,7 @@ module clos_top_tb;
       "both_reset": test_both_reset();
       "idle_disable": test_idle_disable();
       "starve": test_starve();
+      "reference": test_reference();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     final_checks(test_name);
