@@ -240,3 +240,15 @@ testbench must cover:
   availability are free inputs
 * the data word beyond one value per source ingress switch, because flits are
   copied whole and their ids are checked at every place
+
+Reference traces
+----------------
+
+For a saturated stimulus that the testbench replays exactly, the cycle model
+writes every handshake and delivery cycle, with the source cluster, the
+sequence number and the slice, and the total of middle-switch losses
+(``make -C model trace``). The traces stand in tests/cases/ with the command
+that wrote them, and the testbench's run ``reference`` compares the RTL with
+them cycle by cycle: uniform traffic from power-up, and after a core reset hot
+spots on slices 5 and 21 and uniform traffic again. The RTL and the model
+agree on every cycle of these traces.

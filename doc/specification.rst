@@ -322,7 +322,8 @@ A turn that falls to an ingress switch that has lost is thus kept until that
 ingress switch wins, while others may use the credits in between, and the
 turns go round every ingress switch that has lost. ``mo_avail[e]`` is
 registered as (credit counter nonzero and reserved flag clear) after the edge,
-and resets to 1.
+and resets to 1. P resets to ingress switch 0, and the lost and reserved flags
+reset to 0.
 
 Arbitration and the wait bound
 ------------------------------
@@ -375,7 +376,7 @@ of its eight input links from the middle switches (``eg_valid[m]``,
 ``eg_flit[m]``). A valid flit is written at the edge after it was loaded into
 the ``mo`` register. Each of the four slice ports q arbitrates round-robin
 among the FIFO heads whose destination port (header bits 65:64) is q, with a
-pointer that moves past the winner. The winner is popped and loaded into the
+pointer that moves past the winner and resets to FIFO 0. The winner is popped and loaded into the
 slice output register (``sl_valid``, ``sl_flit``). A pop of FIFO m sets the
 registered credit ``eg_credit[m]`` for one cycle, and the middle switch counts
 it at the next edge. The credits make a FIFO overflow impossible.
