@@ -1,0 +1,125 @@
+Gjovik-XBAR runs
+================
+
+One row for each run that decided something. WNS, TNS and hold are at the slow
+corner (hold at the corner named in the record), in ps, on the database that
+the stage reached. A dash means the stage does not give the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run record
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells, area (um2)
+   * - synthesis-first
+     - 1ec3841
+     - tile
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 29,306, 4,598
+   * - synthesis-first
+     - 82dd8e8
+     - top
+     - synthesis, tiles as black boxes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12,307, 2,064
+   * - tile-placement (earlier run)
+     - 82dd8e8
+     - tile
+     - placement and repair
+     - -12.4 (-48.8 before repair)
+     - -70.1
+     - +2.3
+     - -
+     - -
+     - 34,106
+   * - tile-placement
+     - d817ae5
+     - tile
+     - placement and repair
+     - +6.8 (-28.5 before repair)
+     - 0
+     - +1.0
+     - -
+     - -
+     - 34,408, 5,454
+   * - top-link-regions, top-spine
+     - working tree on e6fd0fb, stand-in tile
+     - top
+     - global route
+     - -
+     - -
+     - -
+     - 3,717 at a 151.2 um spine
+     - -
+     - 30,344
+   * - ir-first
+     - working tree on e6fd0fb, stand-in tile
+     - both
+     - placement, estimated activity
+     - -
+     - -
+     - -
+     - -
+     - -
+     - drops 0.89% tile, 1.34% top at 1x
+   * - top-placement
+     - 4fd9f73 with the round's flow changes (241e2ee)
+     - top
+     - clock tree and global route
+     - -1,015
+     - -1,171,000
+     - -
+     - 1,519
+     - -
+     - 39,667 own cells
+   * - ir-workload
+     - 4fd9f73 with the round's flow changes (241e2ee)
+     - both
+     - placement, workload activity
+     - -
+     - -
+     - -
+     - -
+     - -
+     - drops 0.17% tile, 1.84% top (VSS) at 1x
+   * - model-reference
+     - f389ac2
+     - model
+     - cycle model and Murphi
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.704 flits per port per cycle at depth 4
+   * - mutants
+     - 48bbb2f
+     - both
+     - bench and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 29 of 30 and 20 of 20 caught at each level
+
+The landing checks (``make check``) passed on commit eb79fb4 in 15 minutes
+from a clean clone: sign-off's lock, design, bench and mutants at both levels,
+the tile through placement, its equivalence, the floorplan check and its bad
+cases, the tile's views and the early sign-off of both levels.
