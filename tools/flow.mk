@@ -18,7 +18,7 @@ SDC_TILE := constraints/clos_tile.func.sdc constraints/clos_tile.common.sdc
 SDC_TOP := constraints/clos_top.func.sdc constraints/clos_top.common.sdc constraints/clos_top.crossings.sdc
 
 .PHONY: synth-tile synth-top place-tile equivalence-tile timing-tile check-floorplan-tile early-tile abstract-tile \
-  views-tile check-floorplan-bad check-place-bad FORCE
+  views-tile check-floorplan-bad check-place-bad route-tile gds-tile signoff-tile FORCE
 
 # content stamps: a stage runs again when the content of its inputs changes, whatever their dates
 define stamp
@@ -59,6 +59,8 @@ TILE_RESULTS := $(TILE_WORK)/results/asap7/clos_tile/base
 TILE_REPORTS := $(TILE_WORK)/reports/asap7/clos_tile/base
 TILE_PLACED := $(TILE_RESULTS)/3_6_place_repair_timing.odb
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+ROUTE_FILES := flow/clos_tile/route.mk flow/clos_tile/parasitics.tcl flow/clos_tile/clock_tree.tcl \
+  flow/clos_tile/pin_shapes.py
 ORFS_TILE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/clos_tile/config.mk) WORK_HOME=$(TILE_WORK) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=4 DONT_USE_CELLS="$(DONT_USE)" \
@@ -66,8 +68,11 @@ ORFS_TILE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 place-tile: $(TILE)/placed.def
 
+# the stamp takes the flow's command line rather than this file, so that later stages can change here alone
+PLACE_FILES := $(filter-out %/abstract.tcl %/views.tcl $(ROUTE_FILES),$(wildcard flow/clos_tile/*))
+
 $(TILE)/place.stamp: FORCE
-	$(call stamp,$(LAYPNR) -version,$(filter-out %/abstract.tcl %/views.tcl,$(wildcard flow/clos_tile/*)) $(SDC_TILE) tools/flow.mk)
+	$(call stamp,$(LAYPNR) -version; echo '$(ORFS_TILE)',$(PLACE_FILES) $(SDC_TILE))
 
 $(TILE)/placed.def: $(SYNTH)/clos_tile/clos_tile.v $(TILE)/place.stamp
 	rm -rf $(TILE_WORK) $@
@@ -159,6 +164,83 @@ $(VIEWS)/clos_tile_%.lib: $(TILE)/placed.def $(TILE)/views.stamp
 	mkdir -p $(@D)
 	VIEW_CORNER=$* VIEW_ODB=$(VIEWS_ODB) VIEW_SDC=constraints/clos_tile.views.sdc VIEW_LIB=$@ \
 	  $(LAYPNR) -threads 4 -exit flow/clos_tile/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
+
+# the tile from its placement to routing, a database for each stage
+ROUTE_WORK := $(abspath $(TILE))/route
+ROUTE_RESULTS := $(ROUTE_WORK)/results/asap7/clos_tile/base
+ROUTE_LOGS := $(ROUTE_WORK)/logs/asap7/clos_tile/base
+ROUTE_REPORTS := $(ROUTE_WORK)/reports/asap7/clos_tile/base
+ROUTE_SDC := constraints/clos_tile.flow.sdc
+
+# Port registers must sit within 44 ps of the mean arrival at every corner and clock pins need edges under
+# 60 ps at the typical corner, so the tree builder is held to both; unbounded it spends skew on timing.
+TILE_CTS_ARGS := -max_skew 40 -max_slew 60
+ORFS_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/clos_tile/route.mk) WORK_HOME=$(ROUTE_WORK) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=4 DONT_USE_CELLS="$(DONT_USE)" \
+  TILE_NETLIST=$(abspath $(SYNTH)/clos_tile/clos_tile.v) TILE_SDC=$(abspath $(TILE)/clos_tile.sdc) \
+  TILE_FLOW_SDC=$(abspath $(ROUTE_SDC)) CTS_ARGS="$(TILE_CTS_ARGS)" PRE_CTS_TCL=$(abspath tools/tile_repair.tcl)
+
+# what each stage reads besides the database before it
+CTS_SETTINGS := CORNERS SLOW_LIB_FILES FAST_LIB_FILES LAYER_PARASITICS_FILE CTS_ARGS MIN_CLK_ROUTING_LAYER \
+  SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT DONT_USE_CELLS
+GRT_SETTINGS := CORNERS LAYER_PARASITICS_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FASTROUTE_TCL \
+  GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN PRE_GLOBAL_ROUTE_TCL \
+  POST_GLOBAL_ROUTE_TCL RECOVER_POWER
+DRT_SETTINGS := DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION OR_SEED PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL
+FINAL_SETTINGS := FILL_CELLS PRE_FINAL_REPORT_TCL PWR_NETS_VOLTAGES GND_NETS_VOLTAGES
+
+# $(1) stage, $(2) its settings, $(3) its files
+define route_stamp
+$(TILE)/$(1).stamp: FORCE
+	$$(call stamp,$$(LAYPNR) -version; $$(ORFS_ROUTE) $$(addprefix print-,$(2)),$(3))
+endef
+
+$(eval $(call route_stamp,cts,$(CTS_SETTINGS),tools/tile_repair.tcl flow/clos_tile/clock_tree.tcl flow/clos_tile/parasitics.tcl \
+  $(ROUTE_SDC) $(SDC_TILE)))
+$(eval $(call route_stamp,grt,$(GRT_SETTINGS),flow/clos_tile/parasitics.tcl))
+$(eval $(call route_stamp,drt,$(DRT_SETTINGS),))
+$(eval $(call route_stamp,final,$(FINAL_SETTINGS),flow/clos_tile/pin_shapes.py))
+
+route-tile: $(ROUTE_RESULTS)/5_2_route.odb
+
+# clock tree and the repair after it
+$(ROUTE_RESULTS)/4_cts.odb: $(TILE)/placed.def $(TILE)/cts.stamp
+	rm -rf $(ROUTE_WORK)
+	mkdir -p $(ROUTE_RESULTS)
+	cp $(TILE_PLACED) $(ROUTE_RESULTS)/3_place.odb
+	echo "source $(abspath $(ROUTE_SDC))" > $(ROUTE_RESULTS)/3_place.sdc
+	$(ORFS_ROUTE) do-4_1_cts do-4_cts > $(TILE)/cts.log 2>&1 || { tail -30 $(TILE)/cts.log; exit 1; }
+	grep -E "^(core_clk|Latency|worst)|slack" $(ROUTE_LOGS)/4_1_cts.log | tail -12
+
+# global route, judged by its overflow
+$(ROUTE_RESULTS)/5_1_grt.odb: $(ROUTE_RESULTS)/4_cts.odb $(TILE)/grt.stamp
+	$(ORFS_ROUTE) do-5_1_grt > $(TILE)/grt.log 2>&1 || { tail -30 $(TILE)/grt.log; exit 1; }
+	grep -A 12 "Final congestion report" $(ROUTE_LOGS)/5_1_grt.log > $(TILE)/overflow.txt
+	cat $(TILE)/overflow.txt
+
+# detailed route, on 8 threads
+$(ROUTE_RESULTS)/5_2_route.odb: $(ROUTE_RESULTS)/5_1_grt.odb $(TILE)/drt.stamp
+	$(ORFS_ROUTE) NUM_CORES=8 do-5_2_route > $(TILE)/drt.log 2>&1 || { tail -30 $(TILE)/drt.log; exit 1; }
+	grep -E "DRT-0199|Number of violations" $(ROUTE_LOGS)/5_2_route.log | tail -2
+
+# fillers, final report, and the DEF, netlist and GDS for sign-off
+gds-tile: $(TILE)/final.gds
+
+$(TILE)/final.def: $(ROUTE_RESULTS)/5_2_route.odb $(TILE)/final.stamp
+	rm -f $(ROUTE_RESULTS)/5_3_fillcell.odb $(ROUTE_RESULTS)/6_* $(TILE)/final.def $(TILE)/final.v $(TILE)/final.gds
+	$(ORFS_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish > $(TILE)/final.log 2>&1 \
+	  || { tail -30 $(TILE)/final.log; exit 1; }
+	cp $(ROUTE_RESULTS)/6_final.v $(TILE)/final.v
+	cp $(ROUTE_RESULTS)/6_final.def $@
+
+$(TILE)/final.gds: $(TILE)/final.def
+	$(ORFS_ROUTE) do-gds >> $(TILE)/final.log 2>&1 || { tail -30 $(TILE)/final.log; exit 1; }
+	klayout -zz -rd in_gds=$(ROUTE_RESULTS)/6_final.gds -rd out_gds=$@ -r flow/clos_tile/pin_shapes.py >> $(TILE)/final.log 2>&1
+
+# the whole sign-off of the routed tile; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+signoff-tile: $(TILE)/final.gds
+	signoff run signoff/clos_tile.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/clos_tile
 
 # constraints and taps before routing
 early-tile: $(TILE)/placed.def
