@@ -178,7 +178,7 @@ proc next_on_chain {net} {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }

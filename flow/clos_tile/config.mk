@@ -19,6 +19,7 @@ export FOOTPRINT_TCL = $(here)pins.tcl
 export POST_FLOORPLAN_TCL = $(here)floorplan.tcl
 export TAPCELL_TCL = $(here)taps.tcl
 export PDN_TCL = $(here)grid.tcl
+export POST_PDN_TCL = $(here)grid_margin.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 

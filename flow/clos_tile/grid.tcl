@@ -20,6 +20,13 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
+# The pair of this pattern that falls on the notch wall loses its VDD half to the notch, and its VSS half
+# would run up the margin beside the wall's pins, where the router then finds no way to the lowest of them.
+# M5 is barred from that margin while the grid is built.
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
+  [expr {round(($notch_x - $core_x) * $dbu)}] [expr {round(($notch_y - $core_x) * $dbu)}] \
+  [expr {round($notch_x * $dbu)}] [[$block getDieArea] yMax]
+
 # M5 pairs on the boundaries between pairs of bit columns. With pairs only every four columns, the
 # rails between them dropped 0.67% at the clusters of clock gates.
 set group [expr {2 * $column_width}]

@@ -60,6 +60,10 @@ proc place_along {pins slots edge inward} {
 set widest [expr {max([[[ord::get_db_tech] findLayer M3] getWidth], [[[ord::get_db_tech] findLayer M5] getWidth])}]
 set corner_clear [expr {$notch_x + round(0.1 * $dbu) + $widest / 2}]
 
+# The same clearance holds at the tile's left and right sides and at the top of the notch wall, where the
+# router's way into a pin on the last track reached past the die's edge or too near the notch.
+set side_clear [expr {round(0.1 * $dbu) + $widest / 2}]
+
 # link pins, one column for each flit bit, ordered by bit along the spine edge and the notch floor
 for {set bit 0} {$bit < $columns} {incr bit} {
   set pins {}
@@ -68,10 +72,10 @@ for {set bit 0} {$bit < $columns} {incr bit} {
       lappend pins "$bus\[[expr {$link * $columns + $bit}]\]"
     }
   }
-  set from [expr {round($bit * $column_width)}]
-  set to [expr {round(($bit + 1) * $column_width)}]
+  set from [expr {max(round($bit * $column_width), $side_clear)}]
+  set to [expr {min(round(($bit + 1) * $column_width), $width - $side_clear)}]
   if {$from < $notch_x} {
-    place_along $pins [edge_slots {M3 M5} $from $to] $height -1
+    place_along $pins [edge_slots {M3 M5} $from [expr {min($to, $notch_x - $side_clear)}]] $height -1
   } else {
     place_along $pins [edge_slots {M3 M5} [expr {max($from, $corner_clear)}] $to] $notch_y -1
   }
@@ -91,8 +95,8 @@ for {set bit 0} {$bit < $columns} {incr bit} {
   if {$control >= 0 && $control < [llength $controls]} {
     lappend pins [lindex $controls $control]
   }
-  set from [expr {round($bit * $column_width)}]
-  set to [expr {round(($bit + 1) * $column_width)}]
+  set from [expr {max(round($bit * $column_width), $side_clear)}]
+  set to [expr {min(round(($bit + 1) * $column_width), $width - $side_clear)}]
   place_along $pins [edge_slots {M3 M5} $from $to] 0 1
 }
 

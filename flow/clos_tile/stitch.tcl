@@ -57,3 +57,29 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [[lindex $flops $first 2] getName] [[lindex $flops $last 2] getName]]
 }
 close $report
+
+# a buffer at each scan port, so that no chain end or enable is driven or loaded straight from the edge
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set core_right [expr {[[$block getDieArea] xMax] * 3 / 4 - [[$block getCoreArea] xMin]}]
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {![string match scan_* $name]} continue
+  set net [$term getNet]
+  set buffer [odb::dbInst_create $block $buffer_master "port_[string map {[ "" ] ""} $name]"]
+  set inner [odb::dbNet_create $block "[$buffer getName]_net"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$term getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  set pin [[lindex [$term getBPins] 0] getBBox]
+  $buffer setLocation [expr {min([$pin xMin], $core_right) - [$buffer_master getWidth] - 2 * $row_height}] [$pin yMin]
+  $buffer setPlacementStatus PLACED
+}
+global_connect

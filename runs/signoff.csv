@@ -1,0 +1,28 @@
+name,figure,value
+clos_tile,bench_apb_reset_enable_ns,33.3
+clos_tile,bench_cycles,2070
+clos_tile,bench_delivered,40960
+clos_tile,bench_disable_ns,63.2
+clos_tile,bench_hotspot_max_wait,291
+clos_tile,bench_idle_latency,6
+clos_tile,bench_losses,0
+clos_tile,bench_ready_ns,27.7
+clos_tile,bench_reference_mismatches,0
+clos_tile,bench_starve_max_wait,144
+clos_tile,bench_status_age_ns,76.6
+clos_tile,bench_uniform_throughput,0.706
+clos_tile,bench_virus_accept_rate,0.8
+clos_tile,bench_workload_end_ns,1537.1
+clos_tile,bench_workload_start_ns,205.1
+clos_tile,cell_area_um2,6052.41
+clos_tile,core_area_um2,10552.7
+clos_tile,die_area_um2,11003.4
+clos_tile,excepted_endpoints,0
+clos_tile,exceptions,2
+clos_tile,hold_slack_ns,0.003892
+clos_tile,period_ns,0.888
+clos_tile,power_mw,12.9886
+clos_tile,setup_slack_ns,0.002702
+clos_tile,synth_cells,29306
+clos_tile,timed_endpoints,32340
+clos_tile,wire_length_um,323952
