@@ -233,8 +233,10 @@ horizontal layers on the top's tracks together. Every other M4 track between
 for the 175 pins. The cluster and slice pins take 8 places in each column of
 the outer edge.
 
-The router finds no access to a pin that touches the notch's inner corner, so
-every pin keeps 0.1 um clear of it. The first column under the notch then has
+The router finds no access to a pin that touches the notch's inner corner, and
+its wires can stray past an edge that a pin touches, so every pin keeps 0.1 um
+clear of the notch corner, of the tile's sides and of the top of the notch
+wall. The first column under the notch then has
 33 places for its 32 pins.
 
 The height is set by the starting utilization of 52% of the synthesized cells,
