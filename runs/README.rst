@@ -58,6 +58,16 @@ the stage reached. A dash means the stage does not give the figure.
      - -
      - -
      - 34,408, 5,454
+   * - tile-route
+     - eb79fb4 with the round's flow changes (1da8e78), RTL of 1ec3841
+     - tile
+     - detailed route, GDS, full sign-off (PASS)
+     - +2.7
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 41,481, 6,052
    * - top-link-regions, top-spine
      - working tree on e6fd0fb, stand-in tile
      - top
