@@ -142,3 +142,122 @@ ir-top:
 	    '$$1 == rail "_worst_drop_pct" {printf "x%s %s tile %.3f%% top %.3f%% sum %.3f%%\n", scale, rail, tile, $$2, tile + $$2}' \
 	    $(IR_DIR)/top/x$$scale/summary.txt; \
 	done; done | tee $(IR_DIR)/sum.txt
+
+# The top from its placement to GDS, in a folder of its own, with a database for each stage. Each stage
+# runs again when its database is missing or when its stamp changes: the values that the flow prints for
+# the stage's variables, the sums of its scripts and of the tile's views.
+TOP_ROUTE_WORK := $(TOP_WORK)/route
+TOP_ROUTE_RESULTS := $(TOP_ROUTE_WORK)/results/asap7/clos_top/base
+TOP_ROUTE_LOGS := $(TOP_ROUTE_WORK)/logs/asap7/clos_top/base
+TOP_ROUTE_REPORTS := $(TOP_ROUTE_WORK)/reports/asap7/clos_top/base
+TOP_FLOW_SDC := constraints/clos_top.flow.sdc
+TILE_FAST_LIB ?= $(TILE_VIEWS)/clos_tile_fast.lib
+TILE_GDS ?= $(abspath $(TILE))/final.gds
+TOP_PLACED := $(TOP_RESULTS)/3_place.odb
+
+# The tree builder is held to 40 ps of skew and a 60 ps slew aim at the registers, the bounds of the
+# tile's tree, and the repair after it takes the options of top_repair.tcl.
+TOP_CTS_ARGS := -max_skew 40 -max_slew 60
+
+TOP_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/clos_top/route.mk) WORK_HOME=$(TOP_ROUTE_WORK) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) SPINE_HEIGHT=$(SPINE_HEIGHT) DONT_USE_CELLS="$(DONT_USE)" \
+  TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) TOP_FLOW_SDC=$(abspath $(TOP_FLOW_SDC)) \
+  TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) TILE_FAST_LIB=$(TILE_FAST_LIB) TILE_GDS=$(TILE_GDS) \
+  CTS_ARGS="$(TOP_CTS_ARGS)" TOP_REPAIR_TCL=$(abspath tools/top_repair.tcl)
+
+TOP_CTS_SETTINGS := CORNERS SLOW_LIB_FILES FAST_LIB_FILES CTS_ARGS MIN_CLK_ROUTING_LAYER SKIP_CTS_REPAIR_TIMING \
+  PRE_CTS_TCL POST_CTS_TCL CLOCK_DROP_DELAY_CELL CLOCK_BALANCE_TOLERANCE HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
+  TNS_END_PERCENT DONT_USE_CELLS
+TOP_GRT_SETTINGS := CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FASTROUTE_TCL GLOBAL_ROUTE_ARGS \
+  SKIP_INCREMENTAL_REPAIR HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL \
+  ROUTE_LAYER_ADJUSTMENT
+TOP_DRT_SETTINGS := DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION OR_SEED PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL
+TOP_FINAL_SETTINGS := FILL_CELLS ADDITIONAL_GDS PWR_NETS_VOLTAGES GND_NETS_VOLTAGES
+
+# $(1) stage, $(2) its settings, $(3) its files
+define top_stamp
+$(TOP_WORK)/$(1).stamp: FORCE
+	$$(call stamp,$$(LAYPNR) -version; $$(TOP_ROUTE) $$(addprefix print-,$(2)),$(3))
+endef
+
+$(eval $(call top_stamp,cts,$(TOP_CTS_SETTINGS),flow/clos_top/clock_nets.tcl flow/clos_top/clock_balance.tcl tools/top_repair.tcl \
+  $(TOP_FLOW_SDC) $(SDC_TOP) $(TILE_LIB) $(TILE_FAST_LIB)))
+$(eval $(call top_stamp,grt,$(TOP_GRT_SETTINGS),flow/clos_top/fastroute.tcl))
+$(eval $(call top_stamp,drt,$(TOP_DRT_SETTINGS),))
+$(eval $(call top_stamp,final,$(TOP_FINAL_SETTINGS),$(TILE_GDS)))
+
+.PHONY: cts-top route-top gds-top signoff-top
+
+cts-top: $(TOP_ROUTE_RESULTS)/4_cts.odb
+route-top: $(TOP_ROUTE_RESULTS)/5_2_route.odb
+gds-top: $(TOP_WORK)/final.gds
+
+# clock tree, balance against the tiles and the repair after them, from the placement of place-top
+$(TOP_ROUTE_RESULTS)/4_cts.odb: $(TOP_PLACED) $(TOP_WORK)/cts.stamp
+	rm -rf $(TOP_ROUTE_WORK)
+	mkdir -p $(TOP_ROUTE_RESULTS)
+	cp $(TOP_PLACED) $(TOP_ROUTE_RESULTS)/3_place.odb
+	echo "source $(abspath $(TOP_FLOW_SDC))" > $(TOP_ROUTE_RESULTS)/3_place.sdc
+	$(TOP_ROUTE) do-4_1_cts do-4_cts > $(TOP_WORK)/cts.log 2>&1 || { tail -30 $(TOP_WORK)/cts.log; exit 1; }
+	grep -E "CTS-0901|clock balance" $(TOP_ROUTE_LOGS)/4_1_cts.log
+	cat $(TOP_ROUTE_RESULTS)/clock_repaired.txt
+	COUNT_ODB=$@ COUNT_FILE=$(TOP_WORK)/cells.txt $(LAYPNR) -exit flow/clos_top/counts.tcl > $(TOP_WORK)/counts.log 2>&1
+	cat $(TOP_WORK)/cells.txt
+
+# Global route, judged by its overflow: a route that leaves any keeps its database under another name
+# and stops the make, so that detailed routing starts only from a clean one. TOP_ALLOW_OVERFLOW=1 lets
+# a route with overflow go on, for a layout that is only meant to show what sign-off finds.
+TOP_ALLOW_OVERFLOW ?= 0
+
+$(TOP_ROUTE_RESULTS)/5_1_grt.odb: $(TOP_ROUTE_RESULTS)/4_cts.odb $(TOP_WORK)/grt.stamp
+	$(TOP_ROUTE) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_1_grt > $(TOP_WORK)/grt.log 2>&1 || { tail -30 $(TOP_WORK)/grt.log; exit 1; }
+	grep -A 12 "Final congestion report" $(TOP_ROUTE_LOGS)/5_1_grt.log | tail -13 > $(TOP_WORK)/overflow.txt
+	cat $(TOP_WORK)/overflow.txt
+	LOOPS_REPAIR=0 LOOPS_DIR=$(TOP_WORK)/loops LOOPS_ODB=$@ LOOPS_SDC=$(TOP_ROUTE_RESULTS)/5_1_grt.sdc LOOPS_TILE_LIB=$(TILE_LIB) \
+	  $(LAYPNR) -threads $(TOP_THREADS) -exit flow/clos_top/loops.tcl > $(TOP_WORK)/loops.log 2>&1
+	cat $(TOP_WORK)/loops/loops.txt
+	awk '$$1 == "Total" {exit $$NF != 0}' $(TOP_WORK)/overflow.txt || test $(TOP_ALLOW_OVERFLOW) = 1 \
+	  || { mv $@ $(TOP_ROUTE_RESULTS)/5_1_grt-overflow.odb; echo "route-top: the global route overflows"; exit 1; }
+
+# detailed route, on 8 threads
+$(TOP_ROUTE_RESULTS)/5_2_route.odb: $(TOP_ROUTE_RESULTS)/5_1_grt.odb $(TOP_WORK)/drt.stamp
+	$(TOP_ROUTE) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route > $(TOP_WORK)/drt.log 2>&1 || { tail -30 $(TOP_WORK)/drt.log; exit 1; }
+	grep -E "DRT-0199|Number of violations" $(TOP_ROUTE_LOGS)/5_2_route.log | tail -2
+
+# fillers, final report, and the DEF, netlist and GDS for sign-off, with the tile's GDS merged in
+$(TOP_WORK)/final.def: $(TOP_ROUTE_RESULTS)/5_2_route.odb $(TOP_WORK)/final.stamp
+	rm -f $(TOP_ROUTE_RESULTS)/5_3_fillcell.odb $(TOP_ROUTE_RESULTS)/6_* $(TOP_WORK)/final.def $(TOP_WORK)/final.v $(TOP_WORK)/final.gds
+	$(TOP_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish > $(TOP_WORK)/final.log 2>&1 \
+	  || { tail -30 $(TOP_WORK)/final.log; exit 1; }
+	cp $(TOP_ROUTE_RESULTS)/6_final.v $(TOP_WORK)/final.v
+	cp $(TOP_ROUTE_RESULTS)/6_final.def $@
+
+$(TOP_WORK)/final.gds: $(TOP_WORK)/final.def
+	test -f $(TILE_GDS)
+	$(TOP_ROUTE) do-gds >> $(TOP_WORK)/final.log 2>&1 || { tail -30 $(TOP_WORK)/final.log; exit 1; }
+	cp $(TOP_ROUTE_RESULTS)/6_final.gds $@
+
+# The whole sign-off of the routed top. Its levels check reads the tile's own run under build/signoff.
+signoff-top: $(TOP_WORK)/final.gds
+	signoff run signoff/clos_top.toml -j 4 --out $(BUILD)/signoff/clos_top
+
+# Setup and hold of each mode and corner, one session each with that corner's libraries alone, on a
+# stage's database: extracted once routed, else on the global route's estimate.
+TIMING_STAGE ?= 5_2_route
+TIMING_EXTRACT ?= 1
+TIMING_DIR = $(TOP_WORK)/timing/$(TIMING_STAGE)
+
+.PHONY: timing-top
+
+timing-top:
+	mkdir -p $(TIMING_DIR)
+	for mode in func shift; do for corner in slow fast; do \
+	  lib=$(TILE_VIEWS)/clos_tile_$$corner.lib; \
+	  CORNERS_CORNER=$$corner CORNERS_MODE=$$mode CORNERS_TILE_LIB=$$lib CORNERS_ODB=$(TOP_ROUTE_RESULTS)/$(TIMING_STAGE).odb \
+	    CORNERS_SDC=constraints/clos_top.$$mode.sdc CORNERS_EXTRACT=$(TIMING_EXTRACT) CORNERS_FILE=$(TIMING_DIR)/$$mode.$$corner.txt \
+	    FLOW_HOME=$(FLOW_HOME) $(LAYPNR) -threads 2 -exit flow/clos_top/corners.tcl > $(TIMING_DIR)/$$mode.$$corner.log 2>&1 & \
+	done; done; wait
+	cat $(foreach mode,func shift,$(foreach corner,slow fast,$(TIMING_DIR)/$(mode).$(corner).txt)) \
+	  | sed '1i mode corner setup_wns_ps setup_tns_ns hold_wns_ps hold_tns_ns' | tee $(TIMING_DIR)/summary.txt
+	cat $(TIMING_DIR)/func.slow.clock.txt $(TIMING_DIR)/func.fast.clock.txt
