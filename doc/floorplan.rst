@@ -145,10 +145,11 @@ The spine is 151.2 um (70 x 2.16 um).
 Global routes of the placed top at spine heights of 129.6, 140.4, 151.2 and
 162.0 um measured the choice (record top-spine). The spine stays at 151.2 um
 (less the 0.24 um of the gcell move). With the tile's own views and the link
-repeaters below, the route of the placed top leaves 1,519 tracks of overflow,
+repeaters below, the route of the placed top left 1,519 tracks of overflow,
 1,482 of them in the spine, 37 at the notches and none over the tiles (record
-top-placement). What is left in the spine lies in the gcell columns under the
-M5 straps, whose via stacks to the rails take M3 and M4 tracks.
+top-placement), nearly all in the gcell columns under the M5 pairs. With the
+grid and repeater changes of Power grid and Link repeaters, 14 are left
+(Routing, record top-route).
 
 Link stages
 ~~~~~~~~~~~
@@ -193,7 +194,11 @@ from its first end across the spine, along a lane and to its second end. The
 lanes are spread evenly over the spine between the link regions, in the order
 of the heights that the placer chose, and each chain starts its steps up to a
 quarter step early or late, so that chains between the same tiles do not
-stack their repeaters into columns that block the horizontal tracks.
+stack their repeaters into columns that block the horizontal tracks. A
+repeater that would stand under an M5 pair is moved sideways until it is one
+gcell (0.57 um) clear of the pair, because the columns under the pairs have
+the fewest horizontal tracks of the spine and a repeater's pins add vias
+there.
 
 .. list-table:: Cells of the top after the clock tree (record top-placement)
    :header-rows: 1
@@ -256,8 +261,51 @@ the cluster port gating stands beside them. The clock root, a BUFx24 cell, is
 fixed at the centre of the spine, and the clock tree is built below it. Each
 tile's clock pin has a BUFx24 of its own (the clock drop), fixed at the
 crossing of a VDD strap on M5 and one on M6 nearest to the pin, in the spine
-at the notch mouth. The tree builder leaves the net from the drop to the tile
-as it is.
+at the notch mouth. Crossings within 4 um of a notch wall
+(``DROP_WALL_CLEARANCE``) are passed over, so the drops of tiles 1, 3, 5 and 7
+stand one strap pitch left of the wall. The tree builder leaves the net from
+the drop to the tile as it is.
+
+Clock tree
+----------
+
+The clock enters at the middle of the lower edge and runs to the root at the
+centre of the spine. The root's net is the trunk of the spine: it drives the
+eight drops directly and the tree that the tree builder makes for the top's
+own registers and clock gates, with a skew limit of 40 ps and a slew aim of
+60 ps at the registers. The tiles' registers are clocked at the drop's output
+plus the insertion delay that the tile's view gives its clock pin
+(``max_clock_tree_path``), and the top's registers should be clocked at the
+same time, because every link starts or ends at a tile.
+
+After the tree, ``clock_balance.tcl`` compares each tile's clock pin, plus the
+view's insertion delay, with the mean arrival at the top's registers at the
+slow corner. Where a tile is later than the mean by over 10 ps
+(``CLOCK_BALANCE_TOLERANCE``), the root's loads other than the drops get
+BUFx4 cells in series until the latest tile is within it. Each tile that is
+then earlier by over 10 ps gets BUFx4 cells ahead of its drop, counted from
+the delay of the first one. The tree builder ignores latencies set on pins,
+so the balance is made in cells. The table of each run is written to
+``clock_balance.txt`` and, after the repair, ``clock_repaired.txt`` in the
+results folder.
+
+The balance is made on the placement's estimate of the wires. Routed and
+extracted, the top's tree came out far faster than that estimate while the
+drops did not, so the tile pins of the routed top stand 7 to 151 ps after the
+registers' mean at the slow corner (record top-route).
+
+Routing
+-------
+
+The router keeps 15% of each layer in reserve at the top, against the
+platform's 25%. With the rail vias on the tracks, the repeaters clear of the
+M5 pairs and no pair beside a notch wall, a reserve of 25% leaves 175 tracks
+of overflow, mostly one track in a gcell of the columns under the M5 pairs
+near the die's centre line, which every link across the die passes. At 15%
+the route leaves 10 to 14 tracks, 4 to 6 of them in the gcells at the notch
+mouths, which the tile's obstruction covers for the most part and which no
+reserve clears. The detailed router finishes without violations from there (record
+top-route).
 
 Power grid
 ----------
@@ -317,12 +365,25 @@ notch floor and wall, and no row needs them.
 
 The M5 pairs stand 10.8 um apart. At 5.4 um their via stacks to the rails took
 so many M3 and M4 tracks that the route left 2,646 tracks of overflow in
-columns under them, against 1,580 at 10.8 um (record top-placement). Around
-each clock drop the grid has two more M5 pairs on either side, 1.08 um apart
-and 5.4 um up and down from the drop's row, with the grid's own via stacks to
-every rail and M6 strap that they cross. A clock drop draws about 0.7 mA,
-because the tile's view puts its whole clock network on the pin (694 fF), and
-one via stack per rail carries that badly.
+columns under them, against 1,580 at 10.8 um (record top-placement). The
+stacks from the rails to M5 put their M3 and M4 pads on the routing tracks of
+those layers. Off the tracks, each pad blocked two horizontal M4 tracks in
+place of one, and the gcell columns under the pairs held almost all of the
+route's overflow (record top-route).
+
+The M5 pairs within 1.2 um of a notch wall (``WALL_STRAP_CLEARANCE``) are taken
+out with their vias and the M3 and M4 jogs of their stacks, over their whole
+length. The wires of the wall pins turn
+into the spine in the gcell columns next to the wall, and a pair there takes
+their horizontal tracks. This removes the pairs at x = 217.38 um and
+465.78 um, beside the walls of tiles 1, 5, 3 and 7. The rails there are fed by
+the pairs on either side, 10.8 um away.
+
+Around each clock drop the grid has two more M5 pairs on either side, 1.08 um
+apart and 5.4 um up and down from the drop's row, with the grid's own via
+stacks to every rail and M6 strap that they cross. A clock drop draws about
+0.7 mA, because the tile's view puts its whole clock network on the pin
+(694 fF), and one via stack per rail carries that badly.
 
 Bumps
 -----
@@ -462,7 +523,8 @@ Runs
 The records in ``runs/`` give the runs behind these figures: top-link-regions
 (how the link stages are placed), top-spine (the spine height), ir-first (the
 first drop runs), top-placement (the tile's own views, the notch fix and the
-link repeaters) and ir-workload (the drop with the workload's activity).
+link repeaters), ir-workload (the drop with the workload's activity) and
+top-route (the clock tree, the routing and the first sign-off).
 
 Open points
 -----------
@@ -470,16 +532,17 @@ Open points
 * The notches hold no cells, since the placement checks take the tile as its
   bounding box. A notch can hold cells only if the tile's abstract gives its
   L outline in a form that the checks read.
-* Every top part of the five loops is over its share (table above), and the
-  clock reaches the top's registers up to 493 ps after the tiles' clock pins,
-  because the tile's views have an ideal clock and the tree builder does not
-  balance the pins against the tiles' insertion delay.
+* Every top part of the five loops is over its share (table above).
 * The tile's views put its whole clock network on the clock pin (694 fF), and
   32 ``mo_flit`` pins have no timing arc. Both change the top's clock, timing
   and drop until the tile has a clock tree.
-* The top holds 39,667 cells of its own against the 28,000 of the locked size.
-* The route leaves 1,519 tracks of overflow, mostly under the M5 straps of
-  the spine, and the placement moves this figure by a few hundred tracks from
-  one change to the next.
-* The drop figures rest on the tile's placement without a clock tree and on
-  the top after its clock tree, not on routed layouts.
+* The top holds 40,657 cells of its own after its tree and repair, against
+  the 28,000 of the locked size.
+* The global route leaves 14 tracks of overflow at a reserve of 15%, 4 of
+  them at the notch mouths, and about 175 at the platform's 25%.
+* The clock drops are balanced against the top's registers on the
+  placement's estimate, and the routed tile pins come up to 151 ps late.
+* The drop figures above rest on the tile's placement without a clock tree
+  and on the top after its clock tree. Sign-off of the routed top read 2.80%
+  on VDD and 3.07% on VSS, at the drops of tiles 3 and 1 beside the M5 pairs
+  taken out at the notch walls (record top-route).

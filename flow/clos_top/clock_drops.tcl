@@ -21,6 +21,24 @@ foreach swire [[$block findNet VDD] getSWires] {
   }
 }
 
+# The wires of the notch wall pins leave the notch mouth in the gcell columns next to the wall, and a
+# drop with its local straps there takes their horizontal tracks. Crossings within DROP_WALL_CLEARANCE
+# of a notch wall are therefore passed over.
+set walls {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "clos_tile"} continue
+  lappend walls [expr {[[$inst getBBox] xMin] + 3 * [[$inst getBBox] dx] / 4}]
+}
+set clearance [expr {round($::env(DROP_WALL_CLEARANCE) * [$block getDbUnitsPerMicron])}]
+proc near_wall {x walls clearance} {
+  foreach wall $walls {
+    if {abs($x - $wall) < $clearance} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set drops 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "clos_tile"} continue
@@ -36,7 +54,7 @@ foreach inst [$block getInsts] {
     if {[$inst getOrient] eq "R0" ? $y <= $edge : $y >= $edge} continue
     foreach column $columns {
       lassign $column x y0 y1
-      if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+      if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1 || [near_wall $x $walls $clearance]} continue
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$best eq "" || $distance < [lindex $best 0]} {
         set best [list $distance $x $y]

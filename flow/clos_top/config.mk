@@ -29,7 +29,9 @@ export MACRO_ROWS_HALO_Y = 0.54
 export TAPCELL_TCL = $(here)taps.tcl
 export PDN_TCL = $(here)grid.tcl
 export GRID_M5_PITCH ?= 10.8
+export GRID_M5_OFFSET ?= 0.3
 export POST_PDN_TCL = $(here)notches.tcl
+export WALL_STRAP_CLEARANCE = 1.2
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
@@ -39,6 +41,7 @@ export REPEATER_CELL = BUFx8_ASAP7_75t_L
 export REPEATER_SPACING = 150
 export REPEATER_MIN_LENGTH = 40
 export CLOCK_DROP_CELL = BUFx24_ASAP7_75t_L
+export DROP_WALL_CLEARANCE = 4.0
 export LOCAL_STRAPS = 2
 
 # placement

@@ -56,4 +56,52 @@ while {$cut} {
 }
 puts "notches: $removed grid shapes cut back"
 
+# The wires of the notch wall pins turn into the spine in the gcell columns beside the wall. An M5 pair
+# there would take those columns' horizontal tracks with its via stacks, so pairs within
+# WALL_STRAP_CLEARANCE of a wall are taken out, vias and all. The rails there are fed by the pairs on
+# either side.
+set clearance [expr {round($::env(WALL_STRAP_CLEARANCE) * [$block getDbUnitsPerMicron])}]
+set walls [lmap notch $notches { lindex $notch 0 }]
+set columns {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M5" || [$shape dy] < [$shape dx]} continue
+      foreach wall $walls {
+        if {[$shape xMax] > $wall - $clearance && [$shape xMin] < $wall + $clearance} {
+          lappend columns [list [$shape xMin] [$shape xMax]]
+        }
+      }
+    }
+  }
+}
+
+# the stacks to the rails sit on the M3 and M4 tracks, so their vias and jogs on M3 and M4 stand up to
+# a track or two beside the strap
+set reach [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
+set taken 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] ni {M2 M3 M4 M5}} continue
+      } elseif {[[$shape getTechLayer] getName] ni {M3 M4 M5}} continue
+      set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      foreach column $columns {
+        lassign $column low high
+        if {$x < $low - $reach || $x > $high + $reach} continue
+        if {![$shape isVia] && [[$shape getTechLayer] getName] ne "M5" && [$shape dx] > 2 * $reach} break
+        odb::dbSBox_destroy $shape
+        incr taken
+        break
+      }
+    }
+  }
+}
+puts "notches: $taken grid shapes of the M5 pairs beside the walls taken out"
+
 source [file join [file dirname [info script]] clock_drops.tcl]

@@ -28,8 +28,39 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The grid's M5 straps reach every rail through via stacks, which leave the gcell columns under them
+# with the fewest horizontal tracks of the spine. A repeater's pins there add their own vias, so each
+# repeater is moved sideways out of the strap columns, a gcell clear of the pair.
+set ::strap_columns {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M5" || [$shape dy] < 20 * $dbu} continue
+      lappend ::strap_columns [list [$shape xMin] [$shape xMax]]
+    }
+  }
+}
+set ::strap_clearance [expr {round($::env(ROUTER_GCELL) * $dbu)}]
+
+proc clear_of_straps {x width} {
+  set half [expr {$width / 2 + $::strap_clearance}]
+  foreach column $::strap_columns {
+    lassign $column low high
+    if {$x + $half <= $low || $x - $half >= $high} continue
+    if {$x - $low < $high - $x} {
+      set x [expr {$low - $half}]
+    } else {
+      set x [expr {$high + $half}]
+    }
+  }
+  return $x
+}
+
 proc move_to {inst x y} {
   set master [$inst getMaster]
+  if {[string match link_repeater_* [$inst getName]]} {
+    set x [clear_of_straps $x [$master getWidth]]
+  }
   $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
   $inst setPlacementStatus PLACED
 }

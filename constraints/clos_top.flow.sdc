@@ -1,0 +1,9 @@
+source [file join [file dirname [info script]] clos_top.func.sdc]
+
+# The layout flow leaves scan_en free, so that the shift paths from each flop into the next one's SI get
+# hold repair and the enable gets a buffer tree. The modes of sign-off hold it by case analysis.
+unset_case_analysis [get_ports scan_en]
+
+# scan_en switches only in mode shift, at its 10 ns period, so its paths are not repaired for setup at
+# the core clock's
+set_false_path -setup -from [get_ports scan_en]

@@ -1,0 +1,203 @@
+# port delays count from the mean arrival, which the tree has now set
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+estimate_parasitics -placement
+
+set ::block [ord::get_db_block]
+set ::dbu [$::block getDbUnitsPerMicron]
+set ::tolerance $::env(CLOCK_BALANCE_TOLERANCE)
+set ::delay_cell $::env(CLOCK_DROP_DELAY_CELL)
+set ::delay_master [[ord::get_db] findMaster $::delay_cell]
+
+# insertion delay of the tile's clock pin in its view, the latest edge of max_clock_tree_path
+proc view_latency {lib} {
+  set handle [open $lib]
+  set text [read $handle]
+  close $handle
+  set at [string first {pin("clk")} $text]
+  if {$at < 0} {
+    set at [string first {pin (clk)} $text]
+  }
+  set at [string first "max_clock_tree_path" $text $at]
+  if {$at < 0} {
+    return 0.0
+  }
+  set latest 0.0
+  foreach key {cell_rise cell_fall} {
+    set start [string first $key $text $at]
+    regexp {values\s*\(\s*"([^"]*)"} [string range $text $start [expr {$start + 400}]] -> values
+    foreach value [split $values ", "] {
+      if {$value ne "" && $value > $latest} {
+        set latest $value
+      }
+    }
+  }
+  return $latest
+}
+
+# latency of a clock pin at the slow corner, midway between early and late
+proc pin_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  set head "(core_clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no arrival of core_clk at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc tiles {} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq "clos_tile"} {
+      regexp {gen_tile\\?\[(\d+)\\?\]} [$inst getName] -> tile
+      dict set found $tile $inst
+    }
+  }
+  return $found
+}
+
+proc drop_of {tile_inst} {
+  return [[[[$tile_inst findITerm clk] getNet] getFirstOutput] getInst]
+}
+
+# a buffer between a pin and its driver, placed at the pin's cell
+proc delay_pins {pins name} {
+  set sta_pins [lmap pin $pins { sta::db_to_sta_pin $pin }]
+  set held {}
+  foreach pin $pins {
+    set inst [$pin getInst]
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch false
+      lappend held $inst
+    }
+  }
+  set net [[lindex $pins 0] getNet]
+  set net_held [$net isDoNotTouch]
+  $net setDoNotTouch false
+  set buffer [insert_buffer -load_pins $sta_pins -buffer_cell $::delay_cell -buffer_name $name -net_name ${name}_net]
+  set buffer [$::block findInst [get_full_name $buffer]]
+  set box [[[lindex $pins 0] getInst] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  foreach inst $held {
+    $inst setDoNotTouch true
+  }
+  $net setDoNotTouch $net_held
+  return $buffer
+}
+
+set latency [view_latency [lsearch -inline $::env(SLOW_LIB_FILES) *clos_tile*]]
+puts [format "clock balance: tile view latency %.1f ps at the slow corner" $latency]
+
+proc clock_table {latency file} {
+  set mean [mean_clock_arrival core_clk slow]
+  set out [open $file w]
+  puts $out "tile pin_ps view_ps tile_registers_ps top_mean_ps offset_ps"
+  set offsets {}
+  dict for {tile inst} [tiles] {
+    set pin [sta::db_to_sta_pin [$inst findITerm clk]]
+    set arrival [pin_arrival $pin]
+    set offset [expr {$arrival + $latency - $mean}]
+    dict set offsets $tile $offset
+    puts $out [format "%d %.1f %.1f %.1f %.1f %.1f" $tile $arrival $latency [expr {$arrival + $latency}] $mean $offset]
+  }
+  close $out
+  return $offsets
+}
+
+# The drops hang on the root's net, the earliest point of the tree, so that a drop that is early can be
+# held back by buffers ahead of it and one that is late has the whole tree below to wait for it.
+set root [$::block findInst [lindex [lmap inst [$::block getInsts] {
+  if {[string match clk_root* [$inst getName]]} { $inst getName } else { continue }
+}] 0]]
+set root_net [[$root findITerm Y] getNet]
+$root_net setDoNotTouch false
+dict for {tile inst} [tiles] {
+  set drop [drop_of $inst]
+  set input [$drop findITerm A]
+  set net [$input getNet]
+  if {$net ne $root_net} {
+    $drop setDoNotTouch false
+    $net setDoNotTouch false
+    $input disconnect
+    $input connect $root_net
+    $drop setDoNotTouch true
+  }
+}
+$root_net setDoNotTouch true
+estimate_parasitics -placement
+
+# Where the tiles are late, the top's registers wait for the latest tile: the root's other loads get
+# buffers in series, each step measured.
+set offsets [clock_table $latency $::env(RESULTS_DIR)/clock_before.txt]
+set latest [tcl::mathfunc::max {*}[dict values $offsets]]
+set step 0
+while {$latest > $::tolerance && $step < 40} {
+  set loads {}
+  foreach term [$root_net getITerms] {
+    if {[$term isOutputSignal] || [string match clk_drop* [[$term getInst] getName]]} continue
+    lappend loads $term
+  }
+  set buffer [delay_pins $loads clk_wait_[incr step]]
+  [[$buffer findITerm Y] getNet] setDoNotTouch true
+  $buffer setDoNotTouch true
+  estimate_parasitics -placement
+  set offsets [clock_table $latency $::env(RESULTS_DIR)/clock_before.txt]
+  set latest [tcl::mathfunc::max {*}[dict values $offsets]]
+}
+puts "clock balance: $step buffers ahead of the top's tree"
+
+# each early tile then gets buffers ahead of its drop, sized from the first buffer's delay
+proc delay_drop {tile count} {
+  set drop [drop_of [dict get [tiles] $tile]]
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [delay_pins [list [$drop findITerm A]] clk_lag_${tile}_[incr ::lag_serial($tile)]]
+    $buffer setDoNotTouch true
+    [[$buffer findITerm Y] getNet] setDoNotTouch true
+  }
+}
+array set ::lag_serial {}
+dict for {tile offset} $offsets {
+  if {$offset < -$::tolerance} {
+    delay_drop $tile 1
+  }
+}
+estimate_parasitics -placement
+set first $offsets
+set offsets [clock_table $latency $::env(RESULTS_DIR)/clock_before.txt]
+for {set round 0} {$round < 3} {incr round} {
+  set changed 0
+  dict for {tile offset} $offsets {
+    if {$offset >= -$::tolerance} continue
+    set each [expr {[dict get $offsets $tile] - [dict get $first $tile]}]
+    if {$each < 5} { set each 5 }
+    set count [expr {int(floor((-$offset - $::tolerance / 2.0) / $each))}]
+    if {$count < 1} { set count 1 }
+    delay_drop $tile $count
+    set changed 1
+  }
+  if {!$changed} break
+  estimate_parasitics -placement
+  set first $offsets
+  set offsets [clock_table $latency $::env(RESULTS_DIR)/clock_before.txt]
+}
+file rename -force $::env(RESULTS_DIR)/clock_before.txt $::env(RESULTS_DIR)/clock_balance.txt
+puts "clock balance: tile pins against the top's registers, slow corner"
+puts [exec cat $::env(RESULTS_DIR)/clock_balance.txt]
+
+# the port delays follow the new arrivals
+read_sdc $::env(TOP_FLOW_SDC)
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+
+source $::env(TOP_REPAIR_TCL)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+clock_table $latency $::env(RESULTS_DIR)/clock_repaired.txt
+puts [exec cat $::env(RESULTS_DIR)/clock_repaired.txt]

@@ -1,0 +1,31 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# corners, with the tile's view of each
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB)
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(here)clock_balance.tcl
+export CLOCK_DROP_DELAY_CELL = BUFx4_ASAP7_75t_L
+export CLOCK_BALANCE_TOLERANCE = 10
+
+# repair after the tree
+# Hold is padded by 6 ps, because the tiles' views read hold inside a tile a few ps better than flat
+# timing does.
+export HOLD_SLACK_MARGIN = 6
+
+# global route
+# The router keeps 15% of each layer in reserve at the top, against the platform's 25%. The spine's strap
+# columns lose up to a third of their horizontal tracks to the via stacks of the rails, and at 25% the
+# columns nearest the die's centre line, which every link across the die passes, overflow by one track.
+export PRE_GLOBAL_ROUTE_TCL = $(here)fastroute.tcl
+export ROUTE_LAYER_ADJUSTMENT = 0.15
+
+# final
+# The drop is judged from the bumps (ir.tcl and sign-off), so the final report leaves out the flow's own
+# analysis, which feeds every top strap.
+export ADDITIONAL_GDS = $(TILE_GDS)
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
