@@ -98,6 +98,16 @@ the stage reached. A dash means the stage does not give the figure.
      - 1,519
      - -
      - 39,667 own cells
+   * - top-route
+     - eb79fb4 with the round's flow changes (11cd22e)
+     - top
+     - detailed route, GDS, sign-off partly run (FAIL)
+     - -303 (sign-off, func SS)
+     - -
+     - -206 (sign-off, func FF)
+     - 14 at global route, 0 after detailed route
+     - DRC run not finished
+     - 40,657 own cells
    * - ir-workload
      - 4fd9f73 with the round's flow changes (241e2ee)
      - both
