@@ -10,6 +10,16 @@ foreach vt {LVT SLVT} {
 read_db $::env(VIEW_ODB)
 read_sdc $::env(VIEW_SDC)
 source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# A routed tile gives its extracted wires and its built tree, whose insertion delay the arcs then carry.
+# A placed one has neither, and its view serves only the top's first floorplan.
+if {$::env(VIEW_SOURCE) eq "routed"} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef [file rootname $::env(VIEW_LIB)].spef
+  read_spef [file rootname $::env(VIEW_LIB)].spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name clos_tile_$::env(VIEW_CORNER) -cell_name clos_tile $::env(VIEW_LIB)
