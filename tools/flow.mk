@@ -146,23 +146,32 @@ $(TILE)/clos_tile.placed.lef: $(TILE)/placed.def $(TILE)/abstract.stamp
 
 # views for the top: the abstract and a Liberty model for each corner, each in a session of its own,
 # since with several corners loaded every model takes the slow clock-to-output
+# The views come from the routed tile (VIEWS_SOURCE=routed), or from its placement for the checks that
+# stop there (VIEWS_SOURCE=placed), whose clock is ideal.
 VIEWS := $(TILE)/views
 VIEW_CORNERS := slow typical fast
-VIEWS_ODB ?= $(TILE_PLACED)
+VIEWS_SOURCE ?= routed
+VIEWS_ODB_placed := $(TILE_PLACED)
+VIEWS_ODB_routed := $(abspath $(TILE))/route/results/asap7/clos_tile/base/6_final.odb
+VIEWS_ODB := $(VIEWS_ODB_$(VIEWS_SOURCE))
+VIEWS_INPUT_placed := $(TILE)/placed.def
+VIEWS_INPUT_routed := $(TILE)/final.def
+VIEWS_INPUT := $(VIEWS_INPUT_$(VIEWS_SOURCE))
 
 views-tile: $(VIEWS)/clos_tile.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/clos_tile_$(corner).lib)
 
 $(TILE)/views.stamp: FORCE
-	$(call stamp,$(LAYPNR) -version,flow/clos_tile/abstract.tcl flow/clos_tile/views.tcl constraints/clos_tile.views.sdc)
+	$(call stamp,$(LAYPNR) -version; echo $(VIEWS_SOURCE),flow/clos_tile/abstract.tcl flow/clos_tile/views.tcl \
+	  constraints/clos_tile.views.sdc $(VIEWS_INPUT))
 
-$(VIEWS)/clos_tile.lef: $(TILE)/placed.def $(TILE)/views.stamp
+$(VIEWS)/clos_tile.lef: $(VIEWS_INPUT) $(TILE)/views.stamp
 	mkdir -p $(@D)
 	ABSTRACT_ODB=$(VIEWS_ODB) ABSTRACT_LEF=$@ $(LAYPNR) -threads 4 -exit flow/clos_tile/abstract.tcl > $(VIEWS)/lef.log 2>&1 \
 	  || { tail -20 $(VIEWS)/lef.log; exit 1; }
 
-$(VIEWS)/clos_tile_%.lib: $(TILE)/placed.def $(TILE)/views.stamp
+$(VIEWS)/clos_tile_%.lib: $(VIEWS_INPUT) $(TILE)/views.stamp
 	mkdir -p $(@D)
-	VIEW_CORNER=$* VIEW_ODB=$(VIEWS_ODB) VIEW_SDC=constraints/clos_tile.views.sdc VIEW_LIB=$@ \
+	VIEW_CORNER=$* VIEW_SOURCE=$(VIEWS_SOURCE) VIEW_ODB=$(VIEWS_ODB) VIEW_SDC=constraints/clos_tile.views.sdc VIEW_LIB=$@ \
 	  $(LAYPNR) -threads 4 -exit flow/clos_tile/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
 
 # the tile from its placement to routing, a database for each stage
