@@ -47,7 +47,7 @@ module clos_counters
     .count(delivered_step)
   );
 
-  // one group of eight losses for each middle switch
+  // losses of all 64 links
   clos_top_popcount #(
     .WIDTH(LINKS)
   ) u_loss_count (

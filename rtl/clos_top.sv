@@ -30,6 +30,7 @@ module clos_top
   logic                core_rst_n_synced;
   logic                core_rst_n_stage1;
   logic                core_rst_n_stage2;
+  logic [TILES-1:0]    tile_rst_n;
   logic [TILES-1:0]    middle_rst_n;
   logic                apb_rst_n;
 
@@ -79,6 +80,18 @@ module clos_top
     core_rst_n_stage2 <= core_rst_n_stage1;
   end
 
+  // second stage, one copy for each tile, since one register could not
+  // reach all eight reset pins within a cycle
+  for (genvar t = 0; t < TILES; t++) begin : gen_tile_reset
+    logic core_rst_n;
+
+    always_ff @(posedge clk) begin
+      core_rst_n <= core_rst_n_stage1;
+    end
+
+    assign tile_rst_n[t] = core_rst_n;
+  end
+
   // third stage, one copy beside the link stages of each middle switch, to
   // match the stage inside every tile
   for (genvar m = 0; m < TILES; m++) begin : gen_middle_reset
@@ -108,7 +121,7 @@ module clos_top
   for (genvar t = 0; t < TILES; t++) begin : gen_tile
     clos_tile u_tile (
       .clk      (clk),
-      .rst_n    (core_rst_n_stage2),
+      .rst_n    (tile_rst_n[t]),
       .tile_id  (TILE_ID_WIDTH'(t)),
       .scan_en  (scan_en),
       .test_mode(test_mode),
