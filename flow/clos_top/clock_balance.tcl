@@ -9,7 +9,9 @@ set ::tolerance $::env(CLOCK_BALANCE_TOLERANCE)
 set ::delay_cell $::env(CLOCK_DROP_DELAY_CELL)
 set ::delay_master [[ord::get_db] findMaster $::delay_cell]
 
-# insertion delay of the tile's clock pin in its view, the latest edge of max_clock_tree_path
+# Insertion delay of the tile's clock pin in its view: the mean of the early and late tree paths
+# (min_clock_tree_path and max_clock_tree_path) of a rising edge at the table's sharpest slew, since the
+# drops switch the small pin within the first entries.
 proc view_latency {lib} {
   set handle [open $lib]
   set text [read $handle]
@@ -18,21 +20,17 @@ proc view_latency {lib} {
   if {$at < 0} {
     set at [string first {pin (clk)} $text]
   }
-  set at [string first "max_clock_tree_path" $text $at]
-  if {$at < 0} {
-    return 0.0
-  }
-  set latest 0.0
-  foreach key {cell_rise cell_fall} {
-    set start [string first $key $text $at]
-    regexp {values\s*\(\s*"([^"]*)"} [string range $text $start [expr {$start + 400}]] -> values
-    foreach value [split $values ", "] {
-      if {$value ne "" && $value > $latest} {
-        set latest $value
-      }
+  set sum 0.0
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set start [string first "timing_type : $type" $text $at]
+    if {$start < 0} {
+      return 0.0
     }
+    set start [string first cell_rise $text $start]
+    regexp {values\s*\(\s*"\s*([-0-9.eE]+)} [string range $text $start [expr {$start + 200}]] -> value
+    set sum [expr {$sum + $value}]
   }
-  return $latest
+  return [expr {$sum / 2}]
 }
 
 # latency of a clock pin at the slow corner, midway between early and late
@@ -106,26 +104,67 @@ proc clock_table {latency file} {
   return $offsets
 }
 
-# The drops hang on the root's net, the earliest point of the tree, so that a drop that is early can be
-# held back by buffers ahead of it and one that is late has the whole tree below to wait for it.
+# The drops hang on a buffered trunk in the middle of the spine, so that no clock net of the top runs
+# far: one buffer for each half of the die, then one for each column of tiles, which feeds the drops
+# of the upper and the lower tile. Left as one net from the root to every drop, the trunk was an RC
+# line of some 1,000 um, whose delay the placement's estimate and the global route's differed on by
+# up to 90 ps a tile.
 set root [$::block findInst [lindex [lmap inst [$::block getInsts] {
   if {[string match clk_root* [$inst getName]]} { $inst getName } else { continue }
 }] 0]]
 set root_net [[$root findITerm Y] getNet]
-$root_net setDoNotTouch false
+lassign [$root getLocation] root_x root_y
+set ::trunk_master [[ord::get_db] findMaster $::env(CLOCK_DROP_CELL)]
+
+proc trunk_buffer {name x y input_net} {
+  set buffer [odb::dbInst_create $::block $::trunk_master $name]
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x >= [$box xMax]} continue
+    set site [[$row getSite] getWidth]
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}] [$box yMin]
+    break
+  }
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch true
+  lappend ::trunk_nets $output
+  return $output
+}
+
+set columns [dict create]
 dict for {tile inst} [tiles] {
   set drop [drop_of $inst]
-  set input [$drop findITerm A]
-  set net [$input getNet]
-  if {$net ne $root_net} {
-    $drop setDoNotTouch false
-    $net setDoNotTouch false
-    $input disconnect
-    $input connect $root_net
-    $drop setDoNotTouch true
+  dict lappend columns [lindex [$drop getLocation] 0] $drop
+}
+set sides [dict create]
+foreach column_x [lsort -integer [dict keys $columns]] {
+  dict lappend sides [expr {$column_x < $root_x ? "left" : "right"}] $column_x
+}
+set ::trunk_nets {}
+$root_net setDoNotTouch false
+dict for {side column_xs} $sides {
+  set side_x [expr {round(([tcl::mathfunc::min {*}$column_xs] + [tcl::mathfunc::max {*}$column_xs]) / 2.0)}]
+  set side_net [trunk_buffer clk_trunk_$side $side_x $root_y $root_net]
+  foreach column_x $column_xs {
+    set column_net [trunk_buffer clk_column_[expr {$column_x / $::dbu}] $column_x $root_y $side_net]
+    foreach drop [dict get $columns $column_x] {
+      set input [$drop findITerm A]
+      set old [$input getNet]
+      $drop setDoNotTouch false
+      $input disconnect
+      $input connect $column_net
+      $drop setDoNotTouch true
+    }
   }
 }
-$root_net setDoNotTouch true
+foreach net [list $root_net {*}$::trunk_nets] {
+  $net setDoNotTouch true
+}
 estimate_parasitics -placement
 
 # Where the tiles are late, the top's registers wait for the latest tile: the root's other loads get
@@ -136,7 +175,7 @@ set step 0
 while {$latest > $::tolerance && $step < 40} {
   set loads {}
   foreach term [$root_net getITerms] {
-    if {[$term isOutputSignal] || [string match clk_drop* [[$term getInst] getName]]} continue
+    if {[$term isOutputSignal] || [regexp {^clk_(drop|trunk)} [[$term getInst] getName]]} continue
     lappend loads $term
   }
   set buffer [delay_pins $loads clk_wait_[incr step]]

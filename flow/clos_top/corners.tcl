@@ -16,6 +16,8 @@ read_sdc $::env(CORNERS_SDC)
 # routed wires are extracted, a global route is estimated
 if {$::env(CORNERS_EXTRACT)} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef [file rootname $::env(CORNERS_FILE)].spef
+  read_spef [file rootname $::env(CORNERS_FILE)].spef
 } else {
   estimate_parasitics -global_routing
 }
