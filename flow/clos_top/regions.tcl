@@ -109,3 +109,6 @@ foreach row [$block getRows] {
     $root setPlacementStatus FIRM
   }
 }
+
+# every flop becomes a scan flop before placement
+source [file join [file dirname [info script]] scan_swap.tcl]

@@ -13,3 +13,7 @@ foreach region [$block getRegions] {
 }
 
 source [file join [file dirname [info script]] space_repeaters.tcl]
+
+# scan chains and the test_mode tree, once the flops have their places
+source [file join [file dirname [info script]] stitch.tcl]
+source [file join [file dirname [info script]] test_trees.tcl]
