@@ -81,6 +81,60 @@ delay and no case analysis.
 Synthesis reads the files of mode func. It takes every clock latency as 0,
 because the port delays already count from the registers' clock.
 
+Clock-domain crossings
+----------------------
+
+Sign-off's crossing check needs a scheme for every crossing between
+``core_clk`` and ``apb_clk`` and for every asynchronous input. The top's
+sign-off configuration lists them as below, and the check verifies the
+structure of each scheme in the netlist. The bounds on these paths are the
+exceptions of the previous section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+     - Modes
+     - Why it is safe
+   * - ``u_apb_regs.request``
+     - ``u_cfg_core.u_request_sync``
+     - synchronizer
+     - func, shift
+     - two-stage synchronizer
+   * - ``u_cfg_core.acknowledge``
+     - ``u_apb_regs.u_acknowledge_sync``
+     - synchronizer
+     - func, shift
+     - two-stage synchronizer
+   * - ``u_apb_regs.send_net_en``, ``send_port_en``
+     - ``u_cfg_core.net_en``, ``port_en``
+     - qualified
+     - func, shift
+     - held by the handshake, and loaded through a clock gate whose enable
+       is the synchronized request
+   * - ``u_cfg_core.status_*``
+     - ``u_apb_regs.copy_*``
+     - qualified
+     - func, shift
+     - held by the handshake, and loaded through a clock gate whose enable
+       is the synchronized acknowledge
+   * - ``rst_n``, ``presetn``
+     - ``u_core_reset_sync``, ``u_apb_reset_sync``
+     - reset
+     - func
+     - two-stage reset synchronizers
+
+The reset entries are limited to mode func. In mode shift ``test_mode``
+bypasses the reset synchronizers and both resets have port delays on their
+clocks, so sign-off takes them as synchronous inputs and finds no crossing.
+An entry for mode shift would make them asynchronous there again, and would
+cover every register that they reset on its reason alone.
+
+Bits 1:0 of ``apb_paddr`` are not read, because the registers are 32-bit
+words. The configuration lists them as unread inputs.
+
 Timing views
 ------------
 
@@ -91,3 +145,9 @@ top derates the tile's arcs as it derates its own cells, so derates in the
 view would be counted twice. The file also leaves ``scan_en`` free, so that
 each view holds the arcs of both modes, and the top's case analysis selects
 the mode.
+
+A tile output that is driven by a tie cell gets no arc in the views. The top
+then takes it as an asynchronous start, and the tile inputs and top outputs
+that it feeds as unconstrained ends. Every tile output is therefore driven
+from a register or from logic, including the header fields that a link always
+carries with the same value.
