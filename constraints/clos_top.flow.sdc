@@ -7,7 +7,3 @@ unset_case_analysis [get_ports scan_en]
 # scan_en switches only in mode shift, at its 10 ns period, so its paths are not repaired for setup at
 # the core clock's
 set_false_path -setup -from [get_ports scan_en]
-
-# A scan input is timed only in mode shift, at its 10 ns period, so the flow repairs its paths for hold
-# alone. Timed at the core clock's period in mode func, they would take setup repair that no mode needs.
-set_false_path -setup -to [get_pins -hierarchical */SI]
