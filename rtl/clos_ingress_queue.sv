@@ -235,8 +235,26 @@ module clos_ingress_queue
     end
   end
 
+  // the checks start once rst_n has been low for 16 cycles, the shortest core reset, because a
+  // random start can leave rst_n high over an undefined state until the reset pipeline has filled
+  logic [4:0] reset_cycles = '0;
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      if (reset_cycles != 5'd16) begin
+        reset_cycles <= reset_cycles + 1'b1;
+      end
+    end else begin
+      reset_cycles <= '0;
+    end
+    if (reset_cycles == 5'd16) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // checks
-  flight_entry_sent: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (in_flight & ~(occupied & ~waiting)) == '0);
-  chosen_entry_waiting: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (chosen & ~waiting) == '0);
+  flight_entry_sent: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) (in_flight & ~(occupied & ~waiting)) == '0);
+  chosen_entry_waiting: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) (chosen & ~waiting) == '0);
 
 endmodule

@@ -182,13 +182,31 @@ module clos_matcher
     end
   end
 
+  // the checks start once rst_n has been low for 16 cycles, the shortest core reset, because a
+  // random start can leave rst_n high over an undefined state until the reset pipeline has filled
+  logic [4:0] reset_cycles = '0;
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      if (reset_cycles != 5'd16) begin
+        reset_cycles <= reset_cycles + 1'b1;
+      end
+    end else begin
+      reset_cycles <= '0;
+    end
+    if (reset_cycles == 5'd16) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // checks
   for (genvar uplink = 0; uplink < TILES; uplink++) begin : g_grant_check
-    grant_pointer_one_hot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot(grant_pointer[uplink]));
+    grant_pointer_one_hot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) $onehot(grant_pointer[uplink]));
   end
 
   for (genvar port = 0; port < PORTS; port++) begin : g_accept_check
-    accept_pointer_one_hot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot(accept_pointer[port]));
+    accept_pointer_one_hot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) $onehot(accept_pointer[port]));
   end
 
 endmodule

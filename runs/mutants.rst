@@ -222,6 +222,26 @@ Two survivors remain, and no test of the block's ports sees either of them:
   both (a mix of the old sample and zero in that round, and ready within two
   rounds plus 9 cycles).
 
+Neither survivor has a test, because neither can be seen at the ports of the
+top in a simulation without delays:
+
+* Mutant 9 writes the entry at the falling edge with the enable and the data
+  that the rising edge would take. The enable comes from the ``mo_valid``
+  register and the slot pointer, and the data from the ``mo`` register, so no
+  input of the top can change either within the cycle. The entry is free while
+  it is written, and the credits keep a write off a full FIFO, so no read sees
+  the half cycle. A check of the gate's output phase needs a probe inside the
+  design, which the sign-off bench may not have, and the mutants run the RTL
+  without its assertions, so an assertion in ``clos_clock_gate`` would not
+  count either. With ``scan_en`` at 1 every gate is open and the entry loads
+  the same stable data at the other edge, so a run in mode shift does not see
+  it.
+* Mutant 11 differs only when the core reset strikes while the acknowledge is
+  high, and only if the APB side samples the acknowledge in the one core cycle
+  by which it is late. The APB side then takes the sample from before the
+  reset, or starts the next round one ``pclk`` cycle later. A test that failed
+  on either would also fail a design that keeps to the interface.
+
 Unchecked
 ---------
 
