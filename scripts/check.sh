@@ -32,8 +32,8 @@ signoff_step() {
 }
 
 # function
-signoff_step tile-function signoff/clos_tile.toml -j "$jobs" --only lock,design,bench,mutants --out build/check/signoff-tile-function
-signoff_step top-function signoff/clos_top.toml -j "$jobs" --only lock,design,bench,mutants --out build/check/signoff-top-function
+signoff_step tile-function signoff/clos_tile.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/check/signoff-tile-function
+signoff_step top-function signoff/clos_top.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/check/signoff-top-function
 
 # tile through global placement
 step tile-place make place-tile
@@ -41,7 +41,7 @@ step tile-equivalence make equivalence-tile
 step tile-floorplan make check-floorplan-tile
 step tile-floorplan-bad-case make check-floorplan-bad
 step tile-place-bad-cases make check-place-bad
-step tile-views make views-tile
+step tile-views make views-tile VIEWS_SOURCE=placed
 
 # constraints of both levels
 step top-synthesis make synth-top
