@@ -5,7 +5,7 @@ SIM_PERIOD_NS := 0.888
 SIM_THREADS := 4
 
 SIM_RTL := rtl/clos_pkg.sv $(filter-out rtl/clos_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SIM_BENCH := tb/models/icg_model.sv $(sort $(wildcard tb/*.sv))
+SIM_BENCH := tb/models/icg_model.sv tb/clos_top_tb.sv
 SIM_FILES := $(SIM_RTL) $(SIM_BENCH)
 
 # one word per run, NAME or NAME.SEED, the same runs as the bench's plusargs in design.json
