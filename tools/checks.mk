@@ -1,0 +1,117 @@
+CHECKS := $(BUILD)/checks
+CHECK_SCRIPTS := flat-timing ir-sum vt-mix sizes
+
+SIGNOFF_TILE ?= $(BUILD)/signoff/clos_tile
+SIGNOFF_TOP ?= $(BUILD)/signoff/clos_top
+CHECK_TOP_NETLIST ?= $(BUILD)/clos_top/final.v
+CHECK_TOP_DEF ?= $(BUILD)/clos_top/final.def
+CHECK_TILE_NETLIST ?= $(TILE)/final.v
+CHECK_TILE_DEF ?= $(TILE)/final.def
+CHECK_TILE_LEF ?= $(TILE)/views/clos_tile.lef
+CELL_LEFS = $(foreach vt,L SL R,$(wildcard $(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_*.lef))
+
+.PHONY: checks $(addprefix check-,$(CHECK_SCRIPTS)) $(addprefix check-,$(addsuffix -bad,$(CHECK_SCRIPTS)))
+
+# Every check writes NAME/summary.txt, whose verdict and figure lines make the table, and ends non-zero on
+# a miss or on an input that it could not read. The table goes on past a failed check.
+checks:
+	mkdir -p $(CHECKS)
+	status=0; \
+	for name in $(CHECK_SCRIPTS); do $(MAKE) --no-print-directory check-$$name || status=1; done; \
+	{ printf '%-13s%-9s%s\n' check verdict figure; \
+	  for name in $(CHECK_SCRIPTS); do \
+	    file=$(CHECKS)/$$name/summary.txt; \
+	    verdict=$$(sed -n 's/^verdict //p' $$file 2>/dev/null); \
+	    figure=$$(sed -n 's/^figure //p' $$file 2>/dev/null); \
+	    printf '%-13s%-9s%s\n' $$name "$${verdict:-ERROR}" "$${figure:-no summary written}"; \
+	  done; } | tee $(CHECKS)/summary.txt; \
+	exit $$status
+
+# Flat timing across both levels in sta: laypnr links the hierarchy but stops at read_spef -path with
+# STA-0276 (no instance), so it cannot put the tile's parasitics on each copy. Each session peaks at about
+# 7.3 GB on the whole network, so the four run one after another.
+FLAT_DIR := $(CHECKS)/flat-timing
+FLAT_SPEF_slow := SS
+FLAT_SPEF_fast := FF
+# sign-off's parasitics of each corner, $$kit standing for SS or FF
+FLAT_TOP_SPEF ?= $(SIGNOFF_TOP)/parasitics/$$kit.spef
+FLAT_TILE_SPEF ?= $(SIGNOFF_TILE)/parasitics/$$kit.spef
+FLAT_VIEWS ?= $(BUILD)/clos_top/timing/5_2_route/summary.txt
+FLAT_SESSIONS := func.slow func.fast shift.slow shift.fast
+
+FLAT_INPUTS = FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
+  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_SDC=constraints/clos_top.$$mode.sdc
+FLAT_BAD_INPUTS = FLAT_TOP_NETLIST=tests/cases/flat_top.v FLAT_TILE_NETLIST=tests/cases/flat_tile.v \
+  FLAT_TOP_SPEF=tests/cases/flat_top.spef FLAT_TILE_SPEF=tests/cases/flat_tile_slow_wire.spef \
+  FLAT_SDC=tests/cases/flat_timing.sdc
+
+# $(1) folder, $(2) sessions, $(3) inputs
+define flat_sessions
+	rm -rf $(1)
+	mkdir -p $(1)
+	for session in $(2); do \
+	  mode=$${session%.*}; corner=$${session#*.}; \
+	  case $$corner in slow) kit=$(FLAT_SPEF_slow);; fast) kit=$(FLAT_SPEF_fast);; esac; \
+	  $(3) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_FILE=$(1)/$$session FLOW_HOME=$(FLOW_HOME) \
+	    sta -threads 2 -exit scripts/flat_timing.tcl > $(1)/$$session.log 2>&1 \
+	    || { echo "flat timing: session $$session failed, see $(1)/$$session.log"; tail -5 $(1)/$$session.log; }; \
+	done
+endef
+
+check-flat-timing:
+	$(call flat_sessions,$(FLAT_DIR),$(FLAT_SESSIONS),$(FLAT_INPUTS))
+	python3 -B scripts/flat_summary.py --sessions $(addprefix $(FLAT_DIR)/,$(addsuffix .txt,$(FLAT_SESSIONS))) \
+	  --clocks $(FLAT_DIR)/func.slow.clock.txt $(FLAT_DIR)/func.fast.clock.txt --views $(FLAT_VIEWS) \
+	  --out $(FLAT_DIR)/summary.txt
+
+# a tile whose two flops are joined by 5 pF in its own parasitics must fail setup, and only setup
+check-flat-timing-bad:
+	$(call flat_sessions,$(CHECKS)/flat-timing-bad,func.slow,$(FLAT_BAD_INPUTS))
+	! python3 -B scripts/flat_summary.py --sessions $(CHECKS)/flat-timing-bad/func.slow.txt \
+	  --out $(CHECKS)/flat-timing-bad/summary.txt
+	grep "^FAIL setup func slow" $(CHECKS)/flat-timing-bad/summary.txt
+	test $$(grep -c "^FAIL" $(CHECKS)/flat-timing-bad/summary.txt) -eq 1
+
+# the static drop of both levels from their sign-off runs, summed per rail
+IR_SUM_SCALE ?= 1.25
+
+check-ir-sum:
+	rm -rf $(CHECKS)/ir-sum
+	mkdir -p $(CHECKS)/ir-sum
+	python3 -B scripts/ir_sum.py --tile $(SIGNOFF_TILE) --top $(SIGNOFF_TOP) --scale $(IR_SUM_SCALE) \
+	  --out $(CHECKS)/ir-sum/summary.txt
+
+# 2.5% on VSS at 1x passes alone and fails at 1.25 times power; VDD stays within the limit
+check-ir-sum-bad:
+	mkdir -p $(CHECKS)/ir-sum-bad
+	! python3 -B scripts/ir_sum.py --tile tests/cases/ir_sum_tile.json --top tests/cases/ir_sum_top.json \
+	  --scale $(IR_SUM_SCALE) --out $(CHECKS)/ir-sum-bad/summary.txt
+	grep "^FAIL VSS" $(CHECKS)/ir-sum-bad/summary.txt
+	test $$(grep -c "^FAIL" $(CHECKS)/ir-sum-bad/summary.txt) -eq 1
+
+check-vt-mix:
+	rm -rf $(CHECKS)/vt-mix
+	mkdir -p $(CHECKS)/vt-mix
+	python3 -B scripts/vt_mix.py --tile-def $(CHECK_TILE_DEF) --top-def $(CHECK_TOP_DEF) --lef $(CELL_LEFS) \
+	  --out $(CHECKS)/vt-mix/summary.txt
+
+check-vt-mix-bad:
+	mkdir -p $(CHECKS)/vt-mix-bad
+	! python3 -B scripts/vt_mix.py --tile-def tests/cases/tile_slvt.def --top-def tests/cases/top_wide_channel.def \
+	  --lef $(CELL_LEFS) --out $(CHECKS)/vt-mix-bad/summary.txt
+	grep "^FAIL SLVT share" $(CHECKS)/vt-mix-bad/summary.txt
+
+SIZES_ARGS = --settings flow/clos_tile/config.mk --floorplan-def $(TILE)/floorplan.def --placed-def $(TILE)/placed.def \
+  --final-def $(CHECK_TILE_DEF) --tile-lef $(CHECK_TILE_LEF) --lef $(CELL_LEFS)
+
+check-sizes:
+	rm -rf $(CHECKS)/sizes
+	mkdir -p $(CHECKS)/sizes
+	python3 -B scripts/sizes.py $(SIZES_ARGS) --top-def $(CHECK_TOP_DEF) --out $(CHECKS)/sizes/summary.txt
+
+# the last tile of the lower row stands 13 um from its neighbour
+check-sizes-bad:
+	mkdir -p $(CHECKS)/sizes-bad
+	! python3 -B scripts/sizes.py $(SIZES_ARGS) --top-def tests/cases/top_wide_channel.def --out $(CHECKS)/sizes-bad/summary.txt
+	grep "^FAIL channel gen_tile\[2\].u_tile to gen_tile\[3\].u_tile 13.000 um" $(CHECKS)/sizes-bad/summary.txt
+	test $$(grep -c "^FAIL" $(CHECKS)/sizes-bad/summary.txt) -eq 1
