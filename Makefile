@@ -15,3 +15,34 @@ check:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Both levels from their sources to GDS, the sign-off of the tile and then of the top, and the
+# project's own checks. Each step runs on whatever the steps before it left, and the target fails at
+# the end when any step failed. build/signoff/summary.txt holds each step's verdict and time.
+SIGNOFF_STEPS := tile-layout top-layout signoff-tile signoff-top scan-tile scan-top xcheck checks
+
+signoff:
+	@mkdir -p $(BUILD)/signoff
+	@: > $(BUILD)/signoff/summary.txt
+	@for step in $(SIGNOFF_STEPS); do \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory signoff-step-$$step > $(BUILD)/signoff/$$step.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "$$step $$verdict $$((SECONDS - start)) s" | tee -a $(BUILD)/signoff/summary.txt; \
+	done
+	@! grep -q " FAIL " $(BUILD)/signoff/summary.txt
+
+signoff-step-tile-layout:
+	$(MAKE) gds-tile views-tile
+
+# The top's global route still leaves a few tracks of overflow at the notch mouths, which detailed
+# routing clears, so this build goes on past it (runs/README.rst gives the figure of each run).
+signoff-step-top-layout:
+	$(MAKE) floorplan-top place-top
+	$(MAKE) gds-top TOP_ALLOW_OVERFLOW=1
+
+# the four-state check runs on the routed netlists as well as on the RTL and the synthesized top
+signoff-step-xcheck:
+	$(MAKE) xcheck XCHECK_TOP_FINAL=$(BUILD)/clos_top/final.v XCHECK_TILE_FINAL=$(BUILD)/clos_tile/final.v
+
+signoff-step-%:
+	$(MAKE) $*
