@@ -42,7 +42,9 @@ Clocks, resets and modes
 
 In mode func ``scan_en`` and ``test_mode`` are held at 0. The scan chains are
 stitched after synthesis. In the RTL ``scan_out`` is driven low and
-``scan_in`` is not read. Chains 16t to 16t + 15 run through tile t, chains 128
+``scan_in`` is not read. In mode func the value of ``scan_out`` is undefined:
+each chain ends on a data register, which may hold no known value until traffic
+has loaded it. Chains 16t to 16t + 15 run through tile t, chains 128
 to 139 through the top level's ``core_clk`` registers and chain 140 through its
 ``apb_clk`` registers.
 
@@ -300,8 +302,14 @@ Resets
        the next round. Traffic continues under the configuration in force in
        the core until the reset values arrive.
    * - both together
-     - both lengths
+     - both lengths, and ``rst_n`` rises no earlier than ``presetn``
      - The whole block starts as after power-up.
+
+At power-up both resets must be asserted, and ``rst_n`` must not rise before
+``presetn``. The core takes its first configuration word from the APB side's
+request register, which holds its power-up value until the APB reset has
+reached it, so a core that left reset first could load a power-up word and
+open its ports about one round before the first written configuration.
 
 The minimum lengths cover the two-stage reset synchronizers and the three-stage
 core reset pipeline, whose equal depth lets every tile and link stage leave

@@ -114,6 +114,30 @@ interface says nothing about ``scan_out`` in mode func, and the RTL drives it
 low, so the interface should state that it is undefined there, or the chains
 should end on flops with a reset.
 
+Power-up order and scan outputs
+-------------------------------
+
+The interface now requires both resets at power-up and ``rst_n`` to rise no
+earlier than ``presetn`` (Gjovik-XBAR interface, section Resets), and states
+that ``scan_out`` is undefined in mode func (section Ports). The bench holds
+``rst_n`` until ``presetn`` has risen, and no longer judges ``scan_out``. No
+RTL change follows: the core cannot tell a power-up request from a real one,
+so only the order of the resets makes its first word a written one.
+
+.. list-table:: ``make xcheck`` after the change (commit of this record)
+   :header-rows: 1
+
+   * - Form
+     - Verdict
+   * - RTL
+     - PASS
+   * - synthesized top, tiles as RTL
+     - PASS
+   * - routed top and tile of record top-route-views
+     - PASS
+   * - ``make xcheck-bad``
+     - fails as it must, on ``mo_avail`` of tile 0 at core edge 50
+
 Coverage in the landing checks
 ------------------------------
 

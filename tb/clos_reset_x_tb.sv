@@ -136,11 +136,10 @@ module clos_reset_x_tb;
       if ($isunknown(cl_ready))
         unknown_at("cl_ready", $sformatf("%h", cl_ready));
     end
+    // scan_out is undefined in mode func
     if (core_edges >= VALID_EDGES) begin
       if ($isunknown(sl_valid))
         unknown_at("sl_valid", $sformatf("%h", sl_valid));
-      if ($isunknown(scan_out))
-        unknown_at("scan_out", $sformatf("%h", scan_out));
     end
   end
 
@@ -216,9 +215,11 @@ module clos_reset_x_tb;
   initial begin
     logic [31:0] delivered;
 
+    // at power-up rst_n may rise no earlier than presetn
     fork
       begin
         repeat (CORE_RESET_CYCLES) @(posedge clk);
+        wait (presetn === 1'b1);
         @(negedge clk);
         rst_n = 1'b1;
       end
