@@ -29,3 +29,10 @@ export ROUTE_LAYER_ADJUSTMENT = 0.15
 export ADDITIONAL_GDS = $(TILE_GDS)
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
+
+# ECO after detailed routing: the repairs run again on the extracted wires at both corners, and the
+# nets that they change are routed again. Hold is repaired to sign-off's own uncertainty here, since
+# the extraction is the one that sign-off reads.
+export POST_DETAIL_ROUTE_TCL = $(here)eco.tcl
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 0

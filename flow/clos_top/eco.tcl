@@ -1,0 +1,72 @@
+# ECO on the routed top: the timing repairs run again on its extracted wires, at both corners, and only
+# the nets that they touch are routed again. The route before it is kept as 5_2_route_drt.odb.
+set block [ord::get_db_block]
+write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
+
+# extracted wires at both corners
+proc read_extraction {name} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+read_extraction 5_2_route_drt
+puts "eco: before"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# each cell's master and place, and each net's pins, to find what the repairs change
+set ::eco_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set ::eco_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set ::eco_nets [dict create]
+foreach net [$block getNets] {
+  dict set ::eco_nets [$net getName] [llength [$net getITerms]]
+}
+
+# Only the ends that miss are repaired, so the link chains are open to it as well. A repair of the
+# design rules here changed 64,000 nets and left the router with 570 violations, so slew is left to
+# the stages before.
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 3
+detailed_placement
+check_placement
+
+# Wires of nets whose pins changed or moved go, so that the router draws them again. The router keeps
+# every other wire.
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $::eco_cells $name] && [dict get $::eco_cells $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {![dict exists $::eco_nets $name] || [dict get $::eco_nets $name] != [llength [$net getITerms]]} {
+    dict set changed $name $net
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $changed] nets routed again"
+global_route -end_incremental
+detailed_route {*}$::all_args
+
+read_extraction 5_2_route_eco
+puts "eco: after"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
