@@ -172,7 +172,8 @@ TOP_CTS_SETTINGS := CORNERS SLOW_LIB_FILES FAST_LIB_FILES CTS_ARGS MIN_CLK_ROUTI
 TOP_GRT_SETTINGS := CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FASTROUTE_TCL GLOBAL_ROUTE_ARGS \
   SKIP_INCREMENTAL_REPAIR HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL \
   ROUTE_LAYER_ADJUSTMENT
-TOP_DRT_SETTINGS := DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION OR_SEED PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL
+TOP_DRT_SETTINGS := DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION OR_SEED PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL \
+  ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 TOP_FINAL_SETTINGS := FILL_CELLS ADDITIONAL_GDS PWR_NETS_VOLTAGES GND_NETS_VOLTAGES
 
 # $(1) stage, $(2) its settings, $(3) its files
@@ -184,7 +185,7 @@ endef
 $(eval $(call top_stamp,cts,$(TOP_CTS_SETTINGS),flow/clos_top/clock_nets.tcl flow/clos_top/clock_balance.tcl tools/top_repair.tcl \
   $(TOP_FLOW_SDC) $(SDC_TOP) $(TILE_LIB) $(TILE_FAST_LIB)))
 $(eval $(call top_stamp,grt,$(TOP_GRT_SETTINGS),flow/clos_top/fastroute.tcl))
-$(eval $(call top_stamp,drt,$(TOP_DRT_SETTINGS),))
+$(eval $(call top_stamp,drt,$(TOP_DRT_SETTINGS),flow/clos_top/eco.tcl))
 $(eval $(call top_stamp,final,$(TOP_FINAL_SETTINGS),$(TILE_GDS)))
 
 .PHONY: cts-top route-top gds-top signoff-top
@@ -220,10 +221,10 @@ $(TOP_ROUTE_RESULTS)/5_1_grt.odb: $(TOP_ROUTE_RESULTS)/4_cts.odb $(TOP_WORK)/grt
 	awk '$$1 == "Total" {exit $$NF != 0}' $(TOP_WORK)/overflow.txt || test $(TOP_ALLOW_OVERFLOW) = 1 \
 	  || { mv $@ $(TOP_ROUTE_RESULTS)/5_1_grt-overflow.odb; echo "route-top: the global route overflows"; exit 1; }
 
-# detailed route, on 8 threads
+# detailed route and the ECO after it (flow/clos_top/eco.tcl), on 8 threads
 $(TOP_ROUTE_RESULTS)/5_2_route.odb: $(TOP_ROUTE_RESULTS)/5_1_grt.odb $(TOP_WORK)/drt.stamp
 	$(TOP_ROUTE) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route > $(TOP_WORK)/drt.log 2>&1 || { tail -30 $(TOP_WORK)/drt.log; exit 1; }
-	grep -E "DRT-0199|Number of violations" $(TOP_ROUTE_LOGS)/5_2_route.log | tail -2
+	grep -E "^eco:|^worst slack|Number of violations" $(TOP_ROUTE_LOGS)/5_2_route.log | tail -12
 
 # fillers, final report, and the DEF, netlist and GDS for sign-off, with the tile's GDS merged in
 $(TOP_WORK)/final.def: $(TOP_ROUTE_RESULTS)/5_2_route.odb $(TOP_WORK)/final.stamp
@@ -240,7 +241,7 @@ $(TOP_WORK)/final.gds: $(TOP_WORK)/final.def
 
 # The whole sign-off of the routed top. Its levels check reads the tile's own run under build/signoff.
 signoff-top: $(TOP_WORK)/final.gds
-	signoff run signoff/clos_top.toml -j 4 --out $(BUILD)/signoff/clos_top
+	signoff run signoff/clos_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/clos_top
 
 # Setup and hold of each mode and corner, one session each with that corner's libraries alone, on a
 # stage's database: extracted once routed, else on the global route's estimate.
