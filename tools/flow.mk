@@ -248,8 +248,9 @@ $(TILE)/final.gds: $(TILE)/final.def
 	klayout -zz -rd in_gds=$(ROUTE_RESULTS)/6_final.gds -rd out_gds=$@ -r flow/clos_tile/pin_shapes.py >> $(TILE)/final.log 2>&1
 
 # the whole sign-off of the routed tile; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_JOBS ?= 4
 signoff-tile: $(TILE)/final.gds
-	signoff run signoff/clos_tile.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/clos_tile
+	signoff run signoff/clos_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/clos_tile
 
 # constraints and taps before routing
 early-tile: $(TILE)/placed.def
