@@ -21,6 +21,9 @@ export HOLD_SLACK_MARGIN = 6
 # columns lose up to a third of their horizontal tracks to the via stacks of the rails, and at 25% the
 # columns nearest the die's centre line, which every link across the die passes, overflow by one track.
 export PRE_GLOBAL_ROUTE_TCL = $(here)fastroute.tcl
+
+# link segments over the slew limit on the global route's wires get stronger drivers or are split
+export POST_GLOBAL_ROUTE_TCL = $(here)grt_repair.tcl
 export ROUTE_LAYER_ADJUSTMENT = 0.15
 
 # final
