@@ -184,7 +184,7 @@ endef
 
 $(eval $(call top_stamp,cts,$(TOP_CTS_SETTINGS),flow/clos_top/clock_nets.tcl flow/clos_top/clock_balance.tcl tools/top_repair.tcl \
   $(TOP_FLOW_SDC) $(SDC_TOP) $(TILE_LIB) $(TILE_FAST_LIB)))
-$(eval $(call top_stamp,grt,$(TOP_GRT_SETTINGS),flow/clos_top/fastroute.tcl))
+$(eval $(call top_stamp,grt,$(TOP_GRT_SETTINGS),flow/clos_top/fastroute.tcl flow/clos_top/grt_repair.tcl))
 $(eval $(call top_stamp,drt,$(TOP_DRT_SETTINGS),flow/clos_top/eco.tcl))
 $(eval $(call top_stamp,final,$(TOP_FINAL_SETTINGS),$(TILE_GDS)))
 
