@@ -270,29 +270,62 @@ Clock tree
 ----------
 
 The clock enters at the middle of the lower edge and runs to the root at the
-centre of the spine. The root's net is the trunk of the spine: it drives the
-eight drops directly and the tree that the tree builder makes for the top's
-own registers and clock gates, with a skew limit of 40 ps and a slew aim of
-60 ps at the registers. The tiles' registers are clocked at the drop's output
-plus the insertion delay that the tile's view gives its clock pin
-(``max_clock_tree_path``), and the top's registers should be clocked at the
-same time, because every link starts or ends at a tile.
+centre of the spine. The root drives the tree that the tree builder makes for
+the top's own registers and clock gates, with a skew limit of 40 ps and a slew
+aim of 60 ps at the registers, and a trunk to the tiles. The trunk runs along
+the middle of the spine: one BUFx24 for each half of the die, midway between
+its two columns of tiles, then one BUFx24 for each column, above the column's
+drops, which drives the drops of the lower and the upper tile. No net of the
+trunk runs further than about 130 um. The tiles' registers are clocked at the
+drop's output plus the insertion delay that the tile's view gives its clock
+pin, and the top's registers should be clocked at the same time, because
+every link starts or ends at a tile.
+
+.. list-table:: Trunk of the core clock
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Place
+     - Loads
+   * - root
+     - BUFx24 (SLVT)
+     - centre of the spine
+     - the top's own tree, the two half buffers
+   * - half
+     - BUFx24
+     - middle of the spine, midway between its two columns
+     - two column buffers
+   * - column
+     - BUFx24
+     - middle of the spine, above the column's drops
+     - the drops of the lower and upper tile
+   * - drop
+     - BUFx24
+     - strap crossing at the notch mouth
+     - the tile's clock pin
 
 After the tree, ``clock_balance.tcl`` compares each tile's clock pin, plus the
 view's insertion delay, with the mean arrival at the top's registers at the
-slow corner. Where a tile is later than the mean by over 10 ps
-(``CLOCK_BALANCE_TOLERANCE``), the root's loads other than the drops get
-BUFx4 cells in series until the latest tile is within it. Each tile that is
-then earlier by over 10 ps gets BUFx4 cells ahead of its drop, counted from
-the delay of the first one. The tree builder ignores latencies set on pins,
-so the balance is made in cells. The table of each run is written to
-``clock_balance.txt`` and, after the repair, ``clock_repaired.txt`` in the
-results folder.
+slow corner. The view's insertion delay is the mean of its early and late
+tree paths (``min_clock_tree_path`` and ``max_clock_tree_path``) at the
+sharpest slew of the table: 159.3 ps for the routed tile. Where a tile is
+later than the mean by over 10 ps (``CLOCK_BALANCE_TOLERANCE``), the root's
+loads other than the trunk get BUFx4 cells in series until the latest tile is
+within it. Each tile that is then earlier by over 10 ps gets BUFx4 cells ahead
+of its drop, counted from the delay of the first one. The tree builder ignores
+latencies set on pins, so the balance is made in cells. The table of each run
+is written to ``clock_balance.txt`` and, after the repair,
+``clock_repaired.txt`` in the results folder.
 
-The balance is made on the placement's estimate of the wires. Routed and
-extracted, the top's tree came out far faster than that estimate while the
-drops did not, so the tile pins of the routed top stand 7 to 151 ps after the
-registers' mean at the slow corner (record top-route).
+The balance is made on the placement's estimate of the wires. The first
+routed top hung the drops straight on the root's net, a line of about
+1,000 um whose delay the placement's and the global route's estimates put up
+to 90 ps apart, so its tile pins stood 7 to 151 ps after the registers' mean
+once extracted (record top-route). With the buffered trunk the pins of the
+routed and extracted top stand within 10 ps of one another, and the tiles'
+registers 2 to 11 ps ahead of the top's mean at the slow corner (record
+top-route-views).
 
 Routing
 -------
