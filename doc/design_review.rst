@@ -125,8 +125,9 @@ of the plan added R1 to R4.
      - high
      - The virus inverts the phase of its alternation once every
        ``QUEUE_DEPTH`` flits, so a reused entry receives the other word.
-     - Testbench run workload. A check of stored-bit toggle rates on the
-       workload's activity is not built yet.
+     - Testbench run workload, and the project check ``toggle-rates``, which
+       measures the toggle rate of every stored flit bit of the queue entries,
+       egress FIFO slots and link stages in the workload's gate-level activity.
    * - R3
      - With every request bit set under uniform load, the matchers pick
        uplinks by their own pointers, ingress switches collide as if at
