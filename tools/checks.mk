@@ -1,5 +1,5 @@
 CHECKS := $(BUILD)/checks
-CHECK_SCRIPTS := flat-timing ir-sum vt-mix sizes
+CHECK_SCRIPTS := flat-timing ir-sum vt-mix sizes toggle-rates
 
 SIGNOFF_TILE ?= $(BUILD)/signoff/clos_tile
 SIGNOFF_TOP ?= $(BUILD)/signoff/clos_top
@@ -115,3 +115,22 @@ check-sizes-bad:
 	! python3 -B scripts/sizes.py $(SIZES_ARGS) --top-def tests/cases/top_wide_channel.def --out $(CHECKS)/sizes-bad/summary.txt
 	grep "^FAIL channel gen_tile\[2\].u_tile to gen_tile\[3\].u_tile 13.000 um" $(CHECKS)/sizes-bad/summary.txt
 	test $$(grep -c "^FAIL" $(CHECKS)/sizes-bad/summary.txt) -eq 1
+
+# stored flit bits under the power virus, read through the netlists that wrote the activity
+TOGGLE_SAIF ?= $(BUILD)/ir/activity/workload.saif
+TOGGLE_TOP_NETLIST ?= $(BUILD)/ir/activity/clos_top.v
+TOGGLE_TILE_NETLIST ?= $(BUILD)/ir/activity/clos_tile.v
+
+check-toggle-rates:
+	rm -rf $(CHECKS)/toggle-rates
+	mkdir -p $(CHECKS)/toggle-rates
+	python3 -B scripts/toggle_rates.py --saif $(TOGGLE_SAIF) --top-netlist $(TOGGLE_TOP_NETLIST) \
+	  --tile-netlist $(TOGGLE_TILE_NETLIST) --out $(CHECKS)/toggle-rates/summary.txt
+
+# two of the sixteen queue entry bits never toggle while every mean stays above its floor
+check-toggle-rates-bad:
+	mkdir -p $(CHECKS)/toggle-rates-bad
+	! python3 -B scripts/toggle_rates.py --saif tests/cases/toggle_stuck_entries.saif --top-netlist tests/cases/toggle_top.v \
+	  --tile-netlist tests/cases/toggle_tile.v --out $(CHECKS)/toggle-rates-bad/summary.txt
+	grep "^FAIL queue entries: 12.5% of bits never toggle" $(CHECKS)/toggle-rates-bad/summary.txt
+	test $$(grep -c "^FAIL" $(CHECKS)/toggle-rates-bad/summary.txt) -eq 1

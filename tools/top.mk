@@ -93,7 +93,8 @@ activity-top:
 	  $(LAYPNR) -exit flow/clos_top/export.tcl > $(ACTIVITY)/export.log 2>&1
 	cat $(ASAP7_MODELS) | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' > $(ACTIVITY)/cells_L.v
 	cat $(ASAP7_MODELS) | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' -e 's/altos_/altos_sl_/g' > $(ACTIVITY)/cells_SL.v
-	printf '%s\n' $(ACTIVITY)/cells_L.v $(ACTIVITY)/cells_SL.v $(abspath $(TILE))/placed.v $(ACTIVITY)/clos_top.v \
+	cp $(TILE)/placed.v $(ACTIVITY)/clos_tile.v
+	printf '%s\n' $(ACTIVITY)/cells_L.v $(ACTIVITY)/cells_SL.v $(ACTIVITY)/clos_tile.v $(ACTIVITY)/clos_top.v \
 	  $(abspath rtl/clos_pkg.sv $(filter-out tb/models/%,$(SIM_BENCH))) > $(ACTIVITY)/files.f
 	start=$$(awk '/^FIGURE workload_start_ns/ {printf "%d", $$3 * 1000}' $(ACTIVITY)/rtl/workload.log); \
 	end=$$(awk '/^FIGURE workload_end_ns/ {printf "%d", $$3 * 1000 + 1000}' $(ACTIVITY)/rtl/workload.log); \
