@@ -1,5 +1,9 @@
 CHECKS := $(BUILD)/checks
-CHECK_SCRIPTS := flat-timing ir-sum vt-mix sizes toggle-rates
+CHECK_SCRIPTS := flat-timing ir-sum vt-mix sizes
+
+# The toggle rates read the activity of activity-top, which make signoff does not build, so they run
+# on their own: make check-toggle-rates.
+OWN_CHECKS := $(CHECK_SCRIPTS) toggle-rates
 
 SIGNOFF_TILE ?= $(BUILD)/signoff/clos_tile
 SIGNOFF_TOP ?= $(BUILD)/signoff/clos_top
@@ -10,7 +14,7 @@ CHECK_TILE_DEF ?= $(TILE)/final.def
 CHECK_TILE_LEF ?= $(TILE)/views/clos_tile.lef
 CELL_LEFS = $(foreach vt,L SL R,$(wildcard $(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_*.lef))
 
-.PHONY: checks $(addprefix check-,$(CHECK_SCRIPTS)) $(addprefix check-,$(addsuffix -bad,$(CHECK_SCRIPTS)))
+.PHONY: checks $(addprefix check-,$(OWN_CHECKS)) $(addprefix check-,$(addsuffix -bad,$(OWN_CHECKS)))
 
 # Every check writes NAME/summary.txt, whose verdict and figure lines make the table, and ends non-zero on
 # a miss or on an input that it could not read. The table goes on past a failed check.
