@@ -108,6 +108,36 @@ the stage reached. A dash means the stage does not give the figure.
      - 14 at global route, 0 after detailed route
      - DRC run not finished
      - 40,657 own cells
+   * - signoff-clean
+     - 8171962
+     - both
+     - ``make signoff`` from a clean checkout: GDS, sign-off, project checks
+     - tile +2.7, top -33.6 (sign-off, func SS)
+     - top -0.32 (36 ends)
+     - tile +3.9 (FF), top -9.8 (shift SS)
+     - 36 at global route (top), 0 after detailed route
+     - 0 at both levels
+     - 41,481 tile, 45,570 top placed; 246,557 logic cells in all
+   * - top-route-views
+     - 8171962
+     - top
+     - detailed route with ECO, GDS, own timing per corner
+     - -3.7 (func SS)
+     - -0.0
+     - +7.4 (func FF), -10.9 (shift SS)
+     - 36 at global route, 0 after detailed route
+     - -
+     - 42,809 own cells before the ECO's 2,490 hold buffers
+   * - reset-checks
+     - e7b2445
+     - both
+     - gate-level runs from a random start, four-state reset check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - gatesim 24 of 24 at both levels, xcheck PASS in three forms
    * - ir-workload
      - 4fd9f73 with the round's flow changes (241e2ee)
      - both
@@ -139,7 +169,8 @@ the stage reached. A dash means the stage does not give the figure.
      - -
      - 29 of 30 and 20 of 20 caught at each level
 
-The landing checks (``make check``) passed on commit eb79fb4 in 15 minutes
-from a clean clone: sign-off's lock, design, bench and mutants at both levels,
-the tile through placement, its equivalence, the floorplan check and its bad
-cases, the tile's views and the early sign-off of both levels.
+The landing checks (``make check``) passed on commit 5a5ba32 in 15 minutes
+from a clean clone: sign-off's lock, design, bench, coverage and mutants at
+both levels, the tile through placement, its equivalence, the floorplan check
+and its bad cases, the tile's placed views and the early sign-off of both
+levels.
