@@ -329,8 +329,9 @@ Failed and unchecked
   way round.
 * The drop rose to 2.80% and 3.07% at the drops of tiles 3 and 1, which now
   stand a pitch from the notch walls, beside the M5 pairs taken out there.
-* gatesim fails on an assertion inside the tile's RTL with the top's
-  synthesized netlist, which dates from before the latest RTL changes.
+* gatesim fails on an assertion inside the tile's RTL, which judged the
+  random start state before the first reset had reached the tiles (record
+  reset-checks gives the cause and the fix).
 * The crossings between the APB and core clocks and the tile pins without
   timing arcs have no ``[[crossing]]`` entries.
 * Equivalence of the routed netlist with the placed one was not checked apart
