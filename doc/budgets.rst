@@ -287,9 +287,9 @@ The M5 pairs take 11% of the layer. The top M6 pair lies 0.04 um under the
 core's spine edge and the lowest one 0.37 um above its outer edge. No point of
 a rail lies more than 1.8 um from an M5 pair or 2.4 um from an M6 pair.
 
-The tile's share of the static drop is 0.6% of the supply at the power-virus
-power (Gjovik-XBAR floorplan and power, section Static drop). With M5 pairs
-only on every fourth column boundary and no pairs at the notch, the rows along
+The tile's share of the static drop was planned at 0.6% of the supply at the
+power-virus power, and is 0.5% in the limits since the first full run
+(Gjovik-XBAR floorplan and power, section Static drop). With M5 pairs only on every fourth column boundary and no pairs at the notch, the rows along
 the notch floor and wall and along the left and right edges lay 4.7 um from
 the nearest M5 pair and dropped up to 0.92%. Pairs along these edges alone
 left 0.67%, at clusters of clock gates, which drive their gated clocks

@@ -435,9 +435,10 @@ Static drop
 -----------
 
 The limit is 3% of the supply per rail at 1.25 times the power-virus power,
-shared between the levels because their drops add. The plan gave 0.6% to the
-tile and 1.8% to the top at the power that sign-off computes (2.4% x 1.25 =
-3.0%). The measured ratio differs, so the sum is what counts.
+shared between the levels because their drops add. The limits give 0.5% to
+the tile and 1.9% to the top at the power that sign-off computes (2.4% x 1.25 =
+3.0%), after the first full run measured 0.18% in the tile and 1.62% at the
+top (record signoff-clean). The sum of both levels is what counts.
 
 The activity is that of the testbench's workload (``+test=workload``): the
 placed netlists of the top and the tile run it in the simulator, and the

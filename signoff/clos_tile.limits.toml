@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 54000
 
 [limits]
-ir_drop_pct = 0.6
+ir_drop_pct = 0.5
 
 [timing]
 max_delay_ns = 0.888
@@ -22,3 +22,7 @@ uncertainty_ns = [0.008, 0.027]
 
 [routing]
 top_layer = "M6"
+
+[[goal]]
+figure = "die_area_um2"
+max = 11004

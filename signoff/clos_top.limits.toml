@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 28000
 
 [limits]
-ir_drop_pct = 1.8
+ir_drop_pct = 1.9
 
 [timing]
 max_delay_ns = 0.888
@@ -75,3 +75,11 @@ min = 0.70
 [[goal]]
 figure = "bench_idle_latency"
 max = 11
+
+[[goal]]
+figure = "bench_virus_accept_rate"
+min = 0.79
+
+[[goal]]
+figure = "die_area_um2"
+max = 177313
