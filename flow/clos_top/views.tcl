@@ -1,0 +1,21 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corners {slow SS typical TT fast FF}
+set corner [dict get $corners $::env(VIEW_CORNER)]
+
+# the kit's cells and the tile's view of this corner alone
+foreach vt {LVT SLVT} {
+  foreach lib [lsearch -all -inline -not [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_*.lib*] *FAKE*] {
+    read_liberty $lib
+  }
+}
+read_liberty $::env(VIEW_TILE_LIB)
+read_db $::env(VIEW_ODB)
+read_sdc $::env(VIEW_SDC)
+source $platform/setRC.tcl
+
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(VIEW_SPEF)
+read_spef $::env(VIEW_SPEF)
+
+write_timing_model -library_name clos_top_$::env(VIEW_CORNER) -cell_name clos_top $::env(VIEW_LIB)
