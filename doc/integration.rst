@@ -1,0 +1,508 @@
+Gjovik-XBAR integration
+=======================
+
+Gjovik-XBAR is a 32 x 32 three-stage Clos request network that carries 80-bit
+flits from 32 compute clusters to 32 SRAM slices, in ASAP7 at 1.125 GHz. The
+chip receives it as one hardened block, ``clos_top`` (500.544 x 354.24 um),
+which holds eight hardened copies of ``clos_tile`` and is fed from its own
+array of supply bumps.
+
+The protocol of each port is given in Gjovik-XBAR interface.
+
+Ports and budgets
+-----------------
+
+Every budget counts from the mean arrival of the port's clock at the top's
+registers, which is the clock port plus the insertion delay of the block (see
+Clocks). An input delay is the time that the chip may take after that edge to
+deliver the input, and an output delay is the time that the chip needs after
+the port before its own capturing edge. Every port also has a minimum delay of
+0, so an input must be held until the edge, and an output changes no earlier
+than the edge.
+
+.. list-table:: Budgets in mode func
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Delay outside the block (ps)
+   * - ``cl_valid``
+     - 32
+     - in
+     - ``core_clk``
+     - 400
+   * - ``cl_flit``
+     - 32 x 80
+     - in
+     - ``core_clk``
+     - 400
+   * - ``cl_ready``
+     - 32
+     - out
+     - ``core_clk``
+     - 400
+   * - ``sl_valid``, ``sl_flit``
+     - 32, 32 x 80
+     - out
+     - ``core_clk``
+     - 445
+   * - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_pwdata``
+     - 12, 1, 1, 1, 32
+     - in
+     - ``apb_clk``
+     - 4000
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - 32, 1, 1
+     - out
+     - ``apb_clk``
+     - 4000
+   * - ``scan_in[139:0]``, ``scan_en``, ``test_mode``
+     - 140, 1, 1
+     - in
+     - ``core_clk``
+     - 400
+   * - ``scan_out[139:0]``
+     - 140
+     - out
+     - ``core_clk``
+     - 400
+   * - ``scan_in[140]``
+     - 1
+     - in
+     - ``apb_clk``
+     - 400
+   * - ``scan_out[140]``
+     - 1
+     - out
+     - ``apb_clk``
+     - 400
+   * - ``rst_n``, ``presetn``
+     - 1, 1
+     - in
+     - none
+     - asynchronous, see Resets
+
+In mode shift both clocks run at 10 ns, and every port takes 4000 ps each way
+on its clock. ``presetn``, the APB port and chain 140 are on ``apb_clk``, and
+all the other ports, ``rst_n`` included, on ``core_clk``. Bits 1:0 of
+``apb_paddr`` are not read.
+
+The budgets hold with a BUFx4_ASAP7_75t_L driving each input, the clock ports
+included, with 5 fF on each output and 10 fF on each slice output, and with
+27 ps of setup and 8 ps of hold uncertainty on both clocks. A weaker driver or
+a heavier load uses up part of the chip's side of the budget. Each switching
+port has a buffer of its own inside the block, next to the die edge, so the
+chip drives one cell input, whose capacitance the Liberty views give, and sees
+one cell output. ``sl_valid`` and ``sl_flit`` are driven from registers.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Clock
+     - Period, func and shift
+     - Source
+   * - ``clk``
+     - ``core_clk``
+     - 888 ps and 10 ns
+     - the chip's core clock
+   * - ``pclk``
+     - ``apb_clk``
+     - 10 ns in both modes
+     - the chip's APB clock, asynchronous to ``core_clk``
+
+``clk`` drives a root buffer in the middle of the spine, a tree for the top's
+own registers and a buffered trunk to the clock pin of each tile, which the
+tile's own tree takes on. Each tile's clock pin is balanced against the mean
+arrival at the top's registers, so the registers of both levels are clocked
+within the skew below.
+
+.. list-table:: Insertion delay and skew at the slow corner
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run, commit
+   * - Clock arrival at the registers of both levels, from ``clk``
+     - 391.2 to 440.1 ps, skew 48.9 ps
+     - record signoff-clean, 8171962
+   * - Mean arrival at the top's registers
+     - 424.4 ps
+     - record top-route-views, 8171962
+   * - Top's registers against the tiles', on average
+     - 1.8 ps ahead (14.6 ps at the fast corner)
+     - record signoff-clean, 8171962
+   * - Port skew of the top, as sign-off measures it
+     - 28.4 ps
+     - record signoff-clean, 8171962
+   * - Tile clock pin: load, tree paths inside the tile
+     - 10.9 fF; 142.6 to 176.0 ps, mean 159.3 ps
+     - record top-route-views, 8171962
+   * - Tile: clock skew, port skew
+     - 20.7 ps, 10.7 ps
+     - record signoff-clean, 8171962
+
+No record gives a figure for ``apb_clk``. Its insertion delay at each corner
+is in the top's Liberty views (``min_clock_tree_path`` and
+``max_clock_tree_path`` of ``pclk``), as is that of ``clk``.
+
+The chip must clock its registers at the cluster and slice ports at the mean
+arrival above, or allow the difference in its budgets.
+
+Resets and power-up
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum length
+     - Taken by
+   * - ``rst_n``, active low
+     - ``core_clk``
+     - 16 cycles of ``clk``
+     - a two-stage synchronizer and a three-stage pipeline to the tiles and
+       link stages
+   * - ``presetn``, active low
+     - ``apb_clk``
+     - 4 cycles of ``pclk``
+     - a two-stage synchronizer
+
+Both resets are asynchronous at the pins. In mode
+func each has one core cycle (888 ps) to reach the first stage of its
+synchronizer, and no hold requirement. In mode shift ``test_mode`` bypasses the
+synchronizers, and the tester drives both resets as synchronous inputs on their
+clocks.
+
+At power-up both resets must be asserted for at least their minimum lengths,
+which count cycles of running clocks, and ``rst_n`` must rise no earlier than
+``presetn``. The core takes its first
+configuration word from the APB side, so a core that left reset first could
+open its cluster ports under a power-up value. After ``rst_n`` rises the
+cluster ports stay not ready until the first configuration word has arrived,
+at most 120 ns plus 9 cycles of ``clk``. After ``presetn`` rises
+``apb_pready`` rises within 3 cycles of ``pclk``.
+
+Scan
+----
+
+The block has 141 scan chains of at most 600 flops each, one clock domain to
+a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Clock
+   * - 16t to 16t + 15
+     - the registers of tile t
+     - ``core_clk``
+   * - 128 to 139
+     - the top's own ``core_clk`` registers, 470 or 471 a chain
+     - ``core_clk``
+   * - 140
+     - the top's ``apb_clk`` registers, 171 flops
+     - ``apb_clk``
+
+.. list-table:: Scan controls
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - ``clk`` at 888 ps, ``pclk`` at 10 ns
+   * - shift
+     - 1
+     - 1
+     - both at 10 ns
+
+A chain may invert, because the kit's scan flops have only an inverting
+output. The number of inversions of each chain is in the scan report of each
+build. In mode func ``scan_out`` carries no defined value.
+
+Supplies and bumps
+------------------
+
+The block has one supply, VDD, and its ground, VSS, at 0.7 V nominal. VDD and
+VSS bumps alternate in a checkerboard at 50 um pitch over the whole die, 10
+across and 7 up, centred on the die, so each rail has 35 bumps. The lower left
+bump is a VDD bump at (25.272, 27.12) um. Each bump has a 16 um pad and feeds the M9 straps of
+its rail that pass under the pad.
+
+.. list-table:: Grid at the chip's side
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Straps
+     - Pitch of a VDD and VSS pair (um)
+   * - M9
+     - vertical
+     - 1.6 um wide, 1.2 um apart, over the whole die
+     - 5.6
+   * - M8
+     - horizontal
+     - 1.6 um wide, 1.2 um apart, over the whole die
+     - 5.6
+   * - M7
+     - vertical
+     - 0.544 um wide, 1.456 um apart, over the whole die, down to the tiles
+       and the spine
+     - 4.0
+
+The chip must land its bumps, or its own supply layers above the block, on
+the M9 straps at these places. The drop figures below assume this array, and
+a chip that feeds the block in another way must show its own drop.
+
+Sign-off gives the block 160.0 mW at the typical corner, 103.9 mW of it in
+the eight tiles (record signoff-clean, 8171962).
+
+Abstracts
+---------
+
+The abstract of ``clos_top`` is CLASS BLOCK, 500.544 x 354.24 um, and blocks
+every layer from M1 to M9 over the whole die, so the chip places and routes
+nothing over it. VDD and VSS are pins on their M9 straps. The signal pins are
+0.144 um deep at the die edge.
+
+.. list-table:: Pins of ``clos_top``
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layers
+   * - ``cl_*``, ``sl_*`` of clusters and slices 4t to 4t + 3, and
+       ``scan_in``, ``scan_out`` of chains 16t to 16t + 15
+     - lower edge for t = 0 to 3, upper edge for t = 4 to 7, each across from
+       its tile
+     - M3, M5
+   * - ``clk``, ``rst_n``
+     - lower edge, middle of the die
+     - M5
+   * - ``scan_en``, ``test_mode``
+     - upper edge, middle of the die
+     - M5
+   * - ``pclk``, ``presetn``, ``apb_*``
+     - left edge, middle of the spine
+     - M4, M6
+   * - ``scan_in``, ``scan_out`` of chains 128 to 140
+     - right edge, middle of the spine
+     - M4, M6
+
+The abstract of ``clos_tile`` serves the top, and the chip needs it only to
+read the top's netlist or GDS. The tile is an L of 115.776 x 95.04 um without
+its upper right quarter, the notch of 28.944 x 23.76 um. Its obstructions cover
+M1 to M6 over the L only. The notch is open on every layer, and M7 and above
+are left to the top over the whole tile. The placement checks take the tile as
+its bounding box, so the notch holds wires but no cells.
+
+.. list-table:: Pins of ``clos_tile``
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layers
+   * - ``cl_*``, ``sl_*``
+     - lower edge
+     - M3, M5
+   * - ``up_flit``, ``mi_flit``, ``mo_flit``, ``eg_flit``
+     - upper edge, and the notch floor under the notch
+     - M3, M5
+   * - valid, win, availability and credit pins of the links, ``clk``,
+       ``rst_n``, ``tile_id``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+     - notch wall
+     - M4
+   * - VDD, VSS
+     - M6 straps across the tile
+     - M6
+
+Neither abstract carries antenna values, and sign-off took the antenna check
+as not applicable at both levels.
+
+Views
+-----
+
+``make handoff`` writes the views of both levels from the routed databases of
+``build/`` into ``build/handoff/``, one folder for each level, with
+``manifest.txt``. ``BUILD`` and ``HANDOFF_DIR`` name other folders. The target
+stops before it writes anything when an input is missing, or when a level's
+final netlist is not the netlist of its routed database. It takes about two
+minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - the final layout. The top's holds the tile's layout. The database unit
+       is 0.25 nm, the kit's.
+   * - ``LEVEL.v``
+     - the final netlist. The top's instantiates ``clos_tile`` eight times,
+       as ``gen_tile[t].u_tile``, and the tile's defines it.
+   * - ``LEVEL.lef``
+     - the abstract
+   * - ``LEVEL_CORNER.lib``
+     - the timing model at one corner
+   * - ``LEVEL_CORNER.spef``
+     - the parasitics of the level's own wires at one corner
+   * - ``LEVEL.MODE.sdc``
+     - the constraints of mode func and of mode shift, with the files that
+       they source (``common``, and at the top ``crossings``)
+   * - ``manifest.txt``
+     - the commit, the routed database of each level with its SHA-256 sum,
+       and the SHA-256 sum of every file above
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - Corner
+     - Kit corner
+     - Supply, temperature
+   * - slow
+     - SS
+     - 0.63 V, 100 C
+   * - typical
+     - TT
+     - 0.70 V, 25 C
+   * - fast
+     - FF
+     - 0.77 V, 0 C
+
+Each corner's model is written in a session of its own, with only that
+corner's cell libraries and, for the top, the tile's model of the same
+corner loaded. With several corners loaded, a fast model takes the slow
+clock-to-output and hides hold. The session extracts the routed wires with
+the kit's extraction rules, writes them as that corner's SPEF and reads them
+back, and propagates the built clock tree, whose insertion delay the models
+then carry. ASAP7 has one set of extraction rules, so the three SPEF files of
+a level hold the same wires. The parasitics that sign-off extracts for itself
+are not copied.
+
+The models are written from constraints that create the clocks and nothing
+else (``constraints/clos_top.views.sdc`` and ``clos_tile.views.sdc``). A
+driving cell on a clock port would be added to every arc, and derates in the
+model would be counted again by the chip. ``scan_en`` and ``test_mode`` are
+left free, so one model holds the arcs of both modes, and the chip selects the
+mode by case analysis.
+
+For flat timing the top's SPEF is read on the top and the tile's SPEF on each
+copy, with ``read_spef -path gen_tile[t].u_tile``.
+
+The mode files port their delays with ``at_mean_arrival`` of the sign-off
+tool's SDC helper, which they source by its installed path. The helper gives
+``-clock`` before the clock tree is built and adds the reference pin of the
+mean register arrival after it, at every corner. A flow without the helper
+must give the same reference in its own way.
+
+The manifest can be checked in the hand-off folder with
+``grep -v '^#' manifest.txt | sha256sum -c``.
+
+Sign-off status
+---------------
+
+The block is not signed off. The table gives each check of the last full run,
+``make signoff`` on a clean checkout (record signoff-clean, commit 8171962),
+with the key of its open item in signoff/pending. The tile gave
+``SIGNOFF PASS``, and the top ``SIGNOFF FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - ``clos_tile``
+     - ``clos_top``
+     - Open item
+   * - Setup, func, SS / TT / FF
+     - 0
+     - +2.7 ps at SS
+     - -33.6 ps (36 ends) / +135.1 / +186.0 ps
+     - ``clos_top:slack:setup/func/SS``
+   * - Hold, func, SS / TT / FF
+     - 0
+     - +3.9 ps at FF
+     - +18.7 / +13.7 / +6.9 ps
+     -
+   * - Hold, shift, SS / TT / FF
+     - 0
+     - met
+     - -9.8 / -8.9 / -8.3 ps, one end (``presetn``)
+     - ``clos_top:slack:hold/shift/*``
+   * - Slew
+     - the kit's limit
+     - met
+     - 75 / 52 / 44 pins over at SS / TT / FF
+     - ``clos_top:electrical:slew/*``
+   * - Clock skew, port skew
+     - sign-off's bounds
+     - 20.7 ps, 10.7 ps
+     - 48.9 ps, 28.4 ps
+     -
+   * - Static IR drop, power virus, VDD / VSS
+     - 0.5% tile, 1.8% top
+     - 0.18%
+     - 1.62% / 1.53%
+     -
+   * - IR drop of both levels at 1.25 times
+     - 3%
+     -
+     - 2.26% / 2.14%
+     -
+   * - DRC
+     - no marker beyond the kit's stock ones
+     - 0
+     - 0
+     -
+   * - LVS
+     - clean
+     - clean
+     - clean, traced to the tiles' pins
+     -
+   * - Flat timing of both levels
+     - 0
+     -
+     - setup -29.1 ps (func SS), hold -16.9 ps (shift SS, ``presetn``)
+     - ``flat-timing``
+   * - Scan shift, routed netlists
+     - every chain intact
+     - 16 of 16
+     - 141 of 141
+     -
+   * - Control outputs after reset, four states
+     - none unknown
+     - pass
+     - pass
+     -
+   * - Stored-bit toggle rates under the power virus
+     - at most 5% of bits without a toggle
+     -
+     - 7.5%, 46.9% and 14.2% (queue entries, egress FIFO slots, link
+       stages)
+     - ``toggle-rates``
+   * - Run record of sign-off
+     - a row in runs/signoff.csv
+     - present
+     - no row yet
+     - ``clos_top:record``
+
+The setup misses are the enables of the link stages' flit gates, whose clock
+pins are clocked about 130 ps before the registers that they gate. The shift
+hold miss is ``presetn`` into the first stage of its synchronizer, which mode
+shift times as a synchronous input. The slew misses are link pins whose last
+segment is routed round a notch. All three lie inside the block and leave the
+budgets above unchanged. The toggle rates were measured outside ``make
+signoff``, on the activity of record ir-workload.
