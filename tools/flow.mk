@@ -220,6 +220,8 @@ $(ROUTE_RESULTS)/4_cts.odb: $(TILE)/placed.def $(TILE)/cts.stamp
 	cp $(TILE_PLACED) $(ROUTE_RESULTS)/3_place.odb
 	echo "source $(abspath $(ROUTE_SDC))" > $(ROUTE_RESULTS)/3_place.sdc
 	$(ORFS_ROUTE) do-4_1_cts do-4_cts > $(TILE)/cts.log 2>&1 || { tail -30 $(TILE)/cts.log; exit 1; }
+	cp $(ROUTE_REPORTS)/scan_chains.rpt $(TILE)/scan_chains.rpt
+	grep "^scan order" $(ROUTE_LOGS)/4_1_cts.log
 	grep -E "^(core_clk|Latency|worst)|slack" $(ROUTE_LOGS)/4_1_cts.log | tail -12
 
 # global route, judged by its overflow
