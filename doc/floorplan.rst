@@ -90,10 +90,12 @@ gcells), which makes the spine 150.936 um high and the upper edge strip
 
 The die has rows over its whole core, 1.08 um inside the die edge, less the
 tiles with a halo of 0.54 um. The notches hold no rows. The placement check
-of the router and of sign-off takes a hardened block as its bounding box,
-because ASAP7's technology LEF has no OVERLAP layer that could give the tile
-an L-shaped outline, so a cell in a notch overlaps the tile (``DPL-0005``).
-The clock drops and the first repeaters of the notch columns therefore stand
+of the router and of sign-off takes a hardened block as its bounding box, so a
+cell in a notch overlaps the tile (``DPL-0005``). An abstract that gives the
+L as an obstruction on an OVERLAP layer does not change that: sign-off reads
+the kit's technology LEF, which has no such layer, and the padding check of
+the placer keeps to the bounding box even where the layer is known (record
+notch-overlap). The clock drops and the first repeaters of the notch columns therefore stand
 in the rows of the spine at the notch mouth, and the notch is left to the
 wires of its 815 pins.
 
