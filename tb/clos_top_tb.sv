@@ -9,6 +9,7 @@ module clos_top_tb;
   localparam int LATENCY_LIMIT = 11;
   localparam int BURST_LENGTH = 3 * QUEUE_DEPTH;
   localparam int VIRUS_WINDOW = 1500;
+  localparam int VIRUS_STEP = 64;
   localparam real THROUGHPUT_LIMIT = 0.70;
   localparam logic [31:0] ID_VALUE = {ID_CODE, 8'(EGRESS_DEPTH), 8'(QUEUE_DEPTH)};
   localparam logic [CLUSTERS-1:0] ALL_PORTS = '1;
@@ -353,13 +354,15 @@ module clos_top_tb;
       end
   endfunction
 
+  // every VIRUS_STEP flits the virus moves each port one egress switch and one slice port on, so that an
+  // entry stores new destination bits and a link stage or egress FIFO gets each port's word in both phases
   function automatic int pick_dest(int c);
     int n;
     int dest;
     n = sent[c];
     case (gen_dest_rule)
       DEST_SWEEP: dest = (c + n) % CLUSTERS;
-      DEST_VIRUS: dest = 4 * ((c / 4 + c % 4 + n) % 8) + c % 4;
+      DEST_VIRUS: dest = 4 * ((c / 4 + c % 4 + n + n / VIRUS_STEP) % 8) + (c + n / VIRUS_STEP) % 4;
       DEST_FIXED: dest = gen_fixed_dest;
       DEST_SPREAD: dest = PORTS * ((c / PORTS + n) % TILES) + (c + n) % PORTS;
       default: dest = int'(traffic_random() % CLUSTERS);
@@ -370,14 +373,19 @@ module clos_top_tb;
   function automatic logic [FLIT_WIDTH-1:0] make_flit(int c, int dest);
     logic [63:0] data;
     logic [31:0] header;
+    bit invert;
     int n;
     n = sent[c];
     sequence_number[c]++;
     if (gen_virus_data) begin
       // flits n and n + QUEUE_DEPTH usually share a queue entry, so the phase flips once more
       // every QUEUE_DEPTH flits and each entry is written with the inverse of its last word
-      data = ((n + n / QUEUE_DEPTH) % 2 == 1) ? ~pattern[c] : pattern[c];
-      header = sequence_number[c];
+      invert = (n + n / QUEUE_DEPTH) % 2 == 1;
+      data = invert ? ~pattern[c] : pattern[c];
+
+      // the sequence number flips with the data but for bit 2, which changes at every rewrite of an
+      // entry by itself and would otherwise stay put
+      header = sequence_number[c] ^ (invert ? 32'hFFFF_FFFB : 32'h0);
     end else begin
       data = {1'b0, 5'(c), 2'b00, sequence_number[c][23:0], traffic_random()};
       header = traffic_random();
