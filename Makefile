@@ -46,3 +46,13 @@ signoff-step-xcheck:
 
 signoff-step-%:
 	$(MAKE) $*
+
+# The tile's supply pins are fed at sign-off where the top's M7 straps cross them, taken from the routed
+# top, so that the drop along the pins between two crossings counts in the tile.
+TILE_SOURCES_TOP_DEF ?= $(BUILD)/clos_top/final.def
+TILE_SOURCES_TILE_DEF ?= $(BUILD)/clos_tile/final.def
+
+.PHONY: tile-sources
+
+tile-sources:
+	python3 -B scripts/tile_sources.py $(TILE_SOURCES_TOP_DEF) $(TILE_SOURCES_TILE_DEF) --sources signoff/clos_tile.sources.toml

@@ -1,4 +1,4 @@
-include = "signoff/clos_tile.limits.toml"
+include = ["signoff/clos_tile.limits.toml", "signoff/clos_tile.sources.toml"]
 design = "designs/clos_tile.json"
 
 [files]
