@@ -52,7 +52,24 @@ signoff-step-%:
 TILE_SOURCES_TOP_DEF ?= $(BUILD)/clos_top/final.def
 TILE_SOURCES_TILE_DEF ?= $(BUILD)/clos_tile/final.def
 
-.PHONY: tile-sources
+.PHONY: tile-sources ir-maps
 
 tile-sources:
 	python3 -B scripts/tile_sources.py $(TILE_SOURCES_TOP_DEF) $(TILE_SOURCES_TILE_DEF) --sources signoff/clos_tile.sources.toml
+
+# maps of the drop of each rail at each level from the sign-off runs
+IR_MAP_SIGNOFF ?= $(BUILD)/signoff
+IR_MAP_TILE_DEF ?= $(BUILD)/clos_tile/final.def
+IR_MAP_TOP_DEF ?= $(BUILD)/clos_top/final.def
+IR_MAP_DIR ?= doc/images
+IR_MAP_CAPTION ?= sign-off in $(IR_MAP_SIGNOFF)
+
+ir-maps:
+	mkdir -p $(IR_MAP_DIR)
+	for rail in VDD VSS; do \
+	  lower=$$(echo $$rail | tr A-Z a-z); \
+	  $(PYTHON_EXE) -B scripts/ir_map.py $(IR_MAP_SIGNOFF)/clos_tile/ir/$$rail.voltage.csv $(IR_MAP_TILE_DEF) \
+	    $(IR_MAP_DIR)/ir_tile_$$lower.png --caption "$(IR_MAP_CAPTION)" || exit 1; \
+	  $(PYTHON_EXE) -B scripts/ir_map.py $(IR_MAP_SIGNOFF)/clos_top/ir/$$rail.voltage.csv $(IR_MAP_TOP_DEF) \
+	    $(IR_MAP_DIR)/ir_top_$$lower.png --tile-def $(IR_MAP_TILE_DEF) --caption "$(IR_MAP_CAPTION)" || exit 1; \
+	done
