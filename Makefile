@@ -52,7 +52,7 @@ signoff-step-%:
 TILE_SOURCES_TOP_DEF ?= $(BUILD)/clos_top/final.def
 TILE_SOURCES_TILE_DEF ?= $(BUILD)/clos_tile/final.def
 
-.PHONY: tile-sources ir-maps
+.PHONY: tile-sources ir-maps virus-report virus-report-bad
 
 tile-sources:
 	python3 -B scripts/tile_sources.py $(TILE_SOURCES_TOP_DEF) $(TILE_SOURCES_TILE_DEF) --sources signoff/clos_tile.sources.toml
@@ -73,3 +73,33 @@ ir-maps:
 	  $(PYTHON_EXE) -B scripts/ir_map.py $(IR_MAP_SIGNOFF)/clos_top/ir/$$rail.voltage.csv $(IR_MAP_TOP_DEF) \
 	    $(IR_MAP_DIR)/ir_top_$$lower.png --tile-def $(IR_MAP_TILE_DEF) --caption "$(IR_MAP_CAPTION)" || exit 1; \
 	done
+
+# Figures of the power virus at both levels, read from the sign-off runs and the project checks. The toggle
+# rates come from make check-toggle-rates, which make signoff does not run.
+VIRUS_DIR ?= $(BUILD)/virus
+VIRUS_SIGNOFF ?= $(BUILD)/signoff
+VIRUS_CHECKS ?= $(BUILD)/checks
+VIRUS_TOGGLES ?= $(VIRUS_CHECKS)/toggle-rates/summary.txt
+VIRUS_TILE_DEF ?= $(BUILD)/clos_tile/final.def
+VIRUS_TOP_DEF ?= $(BUILD)/clos_top/final.def
+VIRUS_ARGS = --tile-def $(VIRUS_TILE_DEF) --top-def $(VIRUS_TOP_DEF) --toggles $(VIRUS_TOGGLES)
+
+virus-report:
+	rm -rf $(VIRUS_DIR)
+	mkdir -p $(VIRUS_DIR)
+	status=0; \
+	$(MAKE) --no-print-directory ir-maps IR_MAP_SIGNOFF=$(VIRUS_SIGNOFF) IR_MAP_TILE_DEF=$(VIRUS_TILE_DEF) \
+	  IR_MAP_TOP_DEF=$(VIRUS_TOP_DEF) IR_MAP_DIR=$(VIRUS_DIR) || status=2; \
+	python3 -B scripts/virus_report.py --tile $(VIRUS_SIGNOFF)/clos_tile --top $(VIRUS_SIGNOFF)/clos_top \
+	  --checks $(VIRUS_CHECKS) $(VIRUS_ARGS) --out $(VIRUS_DIR)/summary.txt > $(VIRUS_DIR)/report.log 2>&1 || status=$$?; \
+	cat $(VIRUS_DIR)/report.log; exit $$status
+
+# a virus that is accepted at 0.75 flits a cycle fails the report, and nothing else does
+VIRUS_BAD := tests/cases/virus_slow_accept
+
+virus-report-bad:
+	mkdir -p $(BUILD)/virus-bad
+	! python3 -B scripts/virus_report.py --tile $(VIRUS_BAD)/clos_tile --top $(VIRUS_BAD)/clos_top --checks $(VIRUS_BAD)/checks \
+	  --tile-def $(VIRUS_BAD)/clos_tile.def --top-def $(VIRUS_BAD)/clos_top.def --out $(BUILD)/virus-bad/summary.txt
+	grep "^FAIL virus accepted rate 0.750" $(BUILD)/virus-bad/summary.txt
+	test $$(grep -c "^FAIL" $(BUILD)/virus-bad/summary.txt) -eq 1
