@@ -420,6 +420,29 @@ stacks to every rail and M6 strap that they cross. A clock drop draws about
 0.7 mA, because the tile's view puts its whole clock network on the pin
 (694 fF), and one via stack per rail carries that badly.
 
+Sign-off computes the static drop of each level in a run of its own, and the
+two figures are added, so each level's analysis must start where the other's
+ends. The top is fed at the M9 straps under its bumps (section Bumps). Its
+analysis takes the current of each tile down the M7 straps to the vias on the
+tile's M6 pins, and holds those pins as wires between the vias, so it ends on
+the tile's M6 at the crossings. The tile is fed at the same crossings and
+nowhere else, at 719 points on VDD and 693 on VSS of its 26 pins of each rail.
+Fed over the whole length of its pins, it would leave out the drop along M6
+from a crossing to the M5 pairs below, which neither level would then count.
+``make tile-sources`` reads the crossings that carry a via from the routed top
+and writes them, in the tile's own coordinates, into
+``signoff/clos_tile.sources.toml``, which the tile's sign-off configuration
+includes. It must be run again when the M7 straps or the tile's pins move.
+
+The four columns of tiles start at 1.76, 2.032, 2.88 and 3.152 um past a
+multiple of the M7 pitch of 4 um, so no crossing is common to all copies. A
+mirrored copy of the upper row has the crossings of the copy below it. The
+sources are those of ``gen_tile[2]``, which has the fewest (1,412 in all) and
+the longest run of pin from a pin end to its first crossing (3.56 um, on VSS).
+Feeding the tile at the crossings rather than over its pins raised its worst
+drop from 0.185% to 0.187% on VDD and from 0.179% to 0.182% on VSS (record
+ir-virus).
+
 Bumps
 -----
 
