@@ -13,11 +13,10 @@ source $platform/setRC.tcl
 
 # A routed tile gives its extracted wires and its built tree, whose insertion delay the arcs then carry.
 # A placed one has neither, and its view serves only the top's first floorplan.
+# The wires are those of sign-off's extraction (flow/extract.tcl).
 if {$::env(VIEW_SOURCE) eq "routed"} {
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef [file rootname $::env(VIEW_LIB)].spef
-  read_spef [file rootname $::env(VIEW_LIB)].spef
+  read_spef $::env(VIEW_SPEF)
 } else {
   estimate_parasitics -placement
 }

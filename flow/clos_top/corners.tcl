@@ -13,11 +13,9 @@ source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(CORNERS_SDC)
 
-# routed wires are extracted, a global route is estimated
+# routed wires come from sign-off's extraction (flow/extract.tcl), a global route is estimated
 if {$::env(CORNERS_EXTRACT)} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef [file rootname $::env(CORNERS_FILE)].spef
-  read_spef [file rootname $::env(CORNERS_FILE)].spef
+  read_spef $::env(CORNERS_SPEF)
 } else {
   estimate_parasitics -global_routing
 }
