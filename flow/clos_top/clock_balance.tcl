@@ -166,6 +166,7 @@ foreach net [list $root_net {*}$::trunk_nets] {
   $net setDoNotTouch true
 }
 estimate_parasitics -placement
+source [file join [file dirname [info script]] gate_trees.tcl]
 
 # Where the tiles are late, the top's registers wait for the latest tile: the root's other loads get
 # buffers in series, each step measured.

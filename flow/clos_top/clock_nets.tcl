@@ -10,3 +10,5 @@ foreach inst [$block getInsts] {
   incr kept
 }
 puts "clock nets: $kept drop nets kept"
+
+source [file join [file dirname [info script]] clock_gates.tcl]
