@@ -1,20 +1,31 @@
-# ECO on the routed top: the timing repairs run again on its extracted wires, at both corners, and only
-# the nets that they touch are routed again. The route before it is kept as 5_2_route_drt.odb.
+# ECO on the routed top: the timing and slew repairs run again on extracted wires, at both corners, and
+# only the nets that they touch are routed again. The route before it is kept as 5_2_route_drt.odb.
 set block [ord::get_db_block]
 write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
+source [file join [file dirname [info script]] .. cut_resistance.tcl]
+source [file join [file dirname [info script]] slew_repair.tcl]
 
-# extracted wires at both corners
+# The wires are extracted as sign-off extracts them (flow/extract.tcl), in OpenROAD from the DEF, since
+# the router's own extraction reads the long link segments 25 to 40 ps faster (record
+# flow-correlation). Both corners take the one extraction, as in sign-off.
 proc read_extraction {name} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(RESULTS_DIR)/$name.spef
+  set def $::env(RESULTS_DIR)/$name.def
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_def $def
+  set lefs [list $::env(TECH_LEF) {*}[lsort [glob $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef]] $::env(TILE_LEF)]
+  set lefs [lsearch -all -inline -not $lefs *SRAM*]
+  exec env EXTRACT_LEFS=$lefs EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+    $::env(EXTRACT_EXE) -threads $::env(NUM_CORES) -exit [file join [file dirname [info script]] .. extract.tcl] \
+    > $::env(LOG_DIR)/$name.extract.log 2>@1
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+    read_spef -corner $corner $spef
   }
 }
 read_extraction 5_2_route_drt
 puts "eco: before"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+puts "eco: [llength [slew_violators]] pins over the slew limit"
 
 # each cell's master and place, and each net's pins, to find what the repairs change
 set ::eco_cells [dict create]
@@ -27,9 +38,11 @@ foreach net [$block getNets] {
 }
 
 # Only the ends that miss are repaired, so the link chains are open to it as well. A repair of the
-# design rules here changed 64,000 nets and left the router with 570 violations, so slew is left to
-# the stages before.
+# design rules here changed 64,000 nets and left the router with 570 violations, so slew is repaired
+# at the pins over the limit alone.
 global_route -start_incremental
+stronger_drivers 3 {}
+split_segments 1 {} eco
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 6
 detailed_placement
@@ -70,3 +83,4 @@ read_extraction 5_2_route_eco
 puts "eco: after"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+puts "eco: [llength [slew_violators]] pins over the slew limit"

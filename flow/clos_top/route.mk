@@ -10,6 +10,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(here)clock_balance.tcl
 export CLOCK_DROP_DELAY_CELL = BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_TOLERANCE = 10
+export CLOCK_GATE_GROUP = 20
+export CLOCK_GATE_CELL = ICGx3_ASAP7_75t_L
 
 # repair after the tree
 # Hold is padded by 6 ps, because the tiles' views read hold inside a tile a few ps better than flat
@@ -37,5 +39,6 @@ export GND_NETS_VOLTAGES =
 # nets that they change are routed again. Hold is repaired to sign-off's own uncertainty here, since
 # the extraction is the one that sign-off reads.
 export POST_DETAIL_ROUTE_TCL = $(here)eco.tcl
+export EXTRACT_EXE ?= openroad
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 0
