@@ -161,17 +161,28 @@ VIEWS_INPUT := $(VIEWS_INPUT_$(VIEWS_SOURCE))
 views-tile: $(VIEWS)/clos_tile.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/clos_tile_$(corner).lib)
 
 $(TILE)/views.stamp: FORCE
-	$(call stamp,$(LAYPNR) -version; echo $(VIEWS_SOURCE),flow/clos_tile/abstract.tcl flow/clos_tile/views.tcl \
-	  constraints/clos_tile.views.sdc $(VIEWS_INPUT))
+	$(call stamp,$(LAYPNR) -version; $(EXTRACT_EXE) -version; echo $(VIEWS_SOURCE),flow/clos_tile/abstract.tcl flow/clos_tile/views.tcl \
+	  flow/extract.tcl flow/cut_resistance.tcl constraints/clos_tile.views.sdc $(VIEWS_INPUT))
 
 $(VIEWS)/clos_tile.lef: $(VIEWS_INPUT) $(TILE)/views.stamp
 	mkdir -p $(@D)
 	ABSTRACT_ODB=$(VIEWS_ODB) ABSTRACT_LEF=$@ $(LAYPNR) -threads 4 -exit flow/clos_tile/abstract.tcl > $(VIEWS)/lef.log 2>&1 \
 	  || { tail -20 $(VIEWS)/lef.log; exit 1; }
 
-$(VIEWS)/clos_tile_%.lib: $(VIEWS_INPUT) $(TILE)/views.stamp
+# the routed tile's wires, extracted in OpenROAD as sign-off extracts them
+EXTRACT_EXE ?= openroad
+EXTRACT_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(wildcard $(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_*.lef))
+VIEWS_SPEF_routed := $(VIEWS)/clos_tile.spef
+VIEWS_SPEF := $(VIEWS_SPEF_$(VIEWS_SOURCE))
+
+$(VIEWS)/clos_tile.spef: $(TILE)/final.def $(TILE)/views.stamp
 	mkdir -p $(@D)
-	VIEW_CORNER=$* VIEW_SOURCE=$(VIEWS_SOURCE) VIEW_ODB=$(VIEWS_ODB) VIEW_SDC=constraints/clos_tile.views.sdc VIEW_LIB=$@ \
+	EXTRACT_LEFS="$(EXTRACT_LEFS)" EXTRACT_DEF=$< EXTRACT_SPEF=$@ FLOW_HOME=$(FLOW_HOME) \
+	  $(EXTRACT_EXE) -threads 4 -exit flow/extract.tcl > $(VIEWS)/extract.log 2>&1 || { tail -20 $(VIEWS)/extract.log; exit 1; }
+
+$(VIEWS)/clos_tile_%.lib: $(VIEWS_INPUT) $(VIEWS_SPEF) $(TILE)/views.stamp
+	mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_SOURCE=$(VIEWS_SOURCE) VIEW_ODB=$(VIEWS_ODB) VIEW_SPEF=$(VIEWS_SPEF) VIEW_SDC=constraints/clos_tile.views.sdc VIEW_LIB=$@ \
 	  $(LAYPNR) -threads 4 -exit flow/clos_tile/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
 
 # the tile from its placement to routing, a database for each stage

@@ -168,13 +168,13 @@ TOP_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   CTS_ARGS="$(TOP_CTS_ARGS)" TOP_REPAIR_TCL=$(abspath tools/top_repair.tcl)
 
 TOP_CTS_SETTINGS := CORNERS SLOW_LIB_FILES FAST_LIB_FILES CTS_ARGS MIN_CLK_ROUTING_LAYER SKIP_CTS_REPAIR_TIMING \
-  PRE_CTS_TCL POST_CTS_TCL CLOCK_DROP_DELAY_CELL CLOCK_BALANCE_TOLERANCE HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
+  PRE_CTS_TCL POST_CTS_TCL CLOCK_DROP_DELAY_CELL CLOCK_BALANCE_TOLERANCE CLOCK_GATE_GROUP CLOCK_GATE_CELL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
   TNS_END_PERCENT DONT_USE_CELLS
 TOP_GRT_SETTINGS := CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FASTROUTE_TCL GLOBAL_ROUTE_ARGS \
   SKIP_INCREMENTAL_REPAIR HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL \
   ROUTE_LAYER_ADJUSTMENT
 TOP_DRT_SETTINGS := DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION OR_SEED PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL \
-  ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+  ECO_SETUP_MARGIN ECO_HOLD_MARGIN EXTRACT_EXE
 TOP_FINAL_SETTINGS := FILL_CELLS ADDITIONAL_GDS PWR_NETS_VOLTAGES GND_NETS_VOLTAGES
 
 # $(1) stage, $(2) its settings, $(3) its files
@@ -183,10 +183,11 @@ $(TOP_WORK)/$(1).stamp: FORCE
 	$$(call stamp,$$(LAYPNR) -version; $$(TOP_ROUTE) $$(addprefix print-,$(2)),$(3))
 endef
 
-$(eval $(call top_stamp,cts,$(TOP_CTS_SETTINGS),flow/clos_top/clock_nets.tcl flow/clos_top/clock_balance.tcl tools/top_repair.tcl \
+$(eval $(call top_stamp,cts,$(TOP_CTS_SETTINGS),flow/clos_top/clock_nets.tcl flow/clos_top/clock_gates.tcl flow/clos_top/clock_balance.tcl flow/clos_top/gate_trees.tcl tools/top_repair.tcl \
   $(TOP_FLOW_SDC) $(SDC_TOP) $(TILE_LIB) $(TILE_FAST_LIB)))
-$(eval $(call top_stamp,grt,$(TOP_GRT_SETTINGS),flow/clos_top/fastroute.tcl flow/clos_top/grt_repair.tcl))
-$(eval $(call top_stamp,drt,$(TOP_DRT_SETTINGS),flow/clos_top/eco.tcl))
+$(eval $(call top_stamp,grt,$(TOP_GRT_SETTINGS),flow/clos_top/fastroute.tcl flow/clos_top/grt_repair.tcl flow/clos_top/slew_repair.tcl))
+$(eval $(call top_stamp,drt,$(TOP_DRT_SETTINGS),flow/clos_top/eco.tcl flow/clos_top/slew_repair.tcl flow/cut_resistance.tcl \
+  flow/extract.tcl))
 $(eval $(call top_stamp,final,$(TOP_FINAL_SETTINGS),$(TILE_GDS)))
 
 .PHONY: cts-top route-top gds-top signoff-top
@@ -245,7 +246,7 @@ signoff-top: $(TOP_WORK)/final.gds
 	signoff run signoff/clos_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/clos_top
 
 # Setup and hold of each mode and corner, one session each with that corner's libraries alone, on a
-# stage's database: extracted once routed, else on the global route's estimate.
+# stage's database: extracted as sign-off extracts once routed, else on the global route's estimate.
 TIMING_STAGE ?= 5_2_route
 TIMING_EXTRACT ?= 1
 TIMING_DIR = $(TOP_WORK)/timing/$(TIMING_STAGE)
@@ -254,10 +255,17 @@ TIMING_DIR = $(TOP_WORK)/timing/$(TIMING_STAGE)
 
 timing-top:
 	mkdir -p $(TIMING_DIR)
+	if [ $(TIMING_EXTRACT) = 1 ]; then \
+	  EXPORT_ODB=$(TOP_ROUTE_RESULTS)/$(TIMING_STAGE).odb EXPORT_DEF=$(TIMING_DIR)/layout.def \
+	    $(LAYPNR) -exit flow/clos_top/export.tcl > $(TIMING_DIR)/export.log 2>&1 && \
+	  EXTRACT_LEFS="$(EXTRACT_LEFS) $(TILE_LEF)" EXTRACT_DEF=$(TIMING_DIR)/layout.def EXTRACT_SPEF=$(TIMING_DIR)/layout.spef \
+	    FLOW_HOME=$(FLOW_HOME) $(EXTRACT_EXE) -threads 4 -exit flow/extract.tcl > $(TIMING_DIR)/extract.log 2>&1 \
+	  || { tail -20 $(TIMING_DIR)/extract.log; exit 1; }; \
+	fi
 	for mode in func shift; do for corner in slow fast; do \
 	  lib=$(TILE_VIEWS)/clos_tile_$$corner.lib; \
 	  CORNERS_CORNER=$$corner CORNERS_MODE=$$mode CORNERS_TILE_LIB=$$lib CORNERS_ODB=$(TOP_ROUTE_RESULTS)/$(TIMING_STAGE).odb \
-	    CORNERS_SDC=constraints/clos_top.$$mode.sdc CORNERS_EXTRACT=$(TIMING_EXTRACT) CORNERS_FILE=$(TIMING_DIR)/$$mode.$$corner.txt \
+	    CORNERS_SDC=constraints/clos_top.$$mode.sdc CORNERS_EXTRACT=$(TIMING_EXTRACT) CORNERS_SPEF=$(TIMING_DIR)/layout.spef CORNERS_FILE=$(TIMING_DIR)/$$mode.$$corner.txt \
 	    FLOW_HOME=$(FLOW_HOME) $(LAYPNR) -threads 2 -exit flow/clos_top/corners.tcl > $(TIMING_DIR)/$$mode.$$corner.log 2>&1 & \
 	done; done; wait
 	cat $(foreach mode,func shift,$(foreach corner,slow fast,$(TIMING_DIR)/$(mode).$(corner).txt)) \
