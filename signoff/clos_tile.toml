@@ -136,3 +136,9 @@ load_ff = 10.0
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# the tile's power in the power virus's window, as at the top
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
