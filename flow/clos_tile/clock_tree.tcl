@@ -101,60 +101,84 @@ foreach entry $order {
   }
 }
 
-# Each chain's ends are found from its ports, through the buffers and inverters that the repair left:
-# the net into its first scan input, and the pin that its last flop drives.
-proc port_path {term direction} {
+proc single_input {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  if {[llength $inputs] == 1} {
+    return [lindex $inputs 0]
+  }
+  return ""
+}
+
+proc inverts {inst} {
+  string match *INV* [[$inst getMaster] getName]
+}
+
+# the net into the chain's first scan input, through the buffers and inverters after scan_in
+proc chain_start {term} {
   set inversions 0
   set net [$term getNet]
   for {set depth 0} {$depth < 16} {incr depth} {
-    set next ""
+    set cells {}
     foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      set flop [string match SDFH* [[$inst getMaster] getName]]
-      if {$direction eq "in" && [$iterm isInputSignal]} {
-        if {$flop && [$iterm getMTerm] eq [[$inst findITerm SI] getMTerm]} {
-          return [list $net $inversions]
-        }
-        if {!$flop} {
-          lappend next $inst
-        }
-      } elseif {$direction eq "out" && [$iterm isOutputSignal]} {
-        if {$flop} {
-          return [list $term $inversions]
-        }
-        lappend next $inst
+      if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        return [list $net $inversions]
       }
+      lappend cells $inst
     }
-    if {[llength $next] != 1} break
-    set inst [lindex $next 0]
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend inputs $iterm
-      }
-    }
-    if {[llength $inputs] != 1} break
-    if {[string match *INV* [[$inst getMaster] getName]]} {
+    if {[llength $cells] != 1 || [single_input [lindex $cells 0]] eq ""} break
+    set inst [lindex $cells 0]
+    if {[inverts $inst]} {
       incr inversions
     }
-    if {$direction eq "in"} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set net [$iterm getNet]
-        }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
       }
-    } else {
-      set term [lindex $inputs 0]
-      set net [$term getNet]
     }
   }
-  error "scan order: no chain found from [[$term getNet] getName]"
+  error "scan order: no scan input found from [$term getName]"
+}
+
+# The chain's last flop drives scan_out through cells that may also drive functional loads, where the
+# repair buffered its output. The chain is cut after the last net that only leads to the port.
+proc chain_end {term} {
+  set inversions 0
+  set port [$term getName]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [$term getNet]
+    set driver ""
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq ""} break
+    if {$loads > 1 || [string match SDFH* [[$driver getMaster] getName]]} {
+      return [list $term $inversions]
+    }
+    set term [single_input $driver]
+    if {$term eq ""} break
+    if {[inverts $driver]} {
+      incr inversions
+    }
+  }
+  error "scan order: no flop found before $port"
 }
 
 set ends {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-  lappend ends [concat [port_path [$block findBTerm "scan_in\[$chain\]"] in] \
-    [port_path [$block findBTerm "scan_out\[$chain\]"] out]]
+  lappend ends [concat [chain_start [$block findBTerm "scan_in\[$chain\]"]] \
+    [chain_end [$block findBTerm "scan_out\[$chain\]"]]]
 }
 
 # every scan input is freed, then the chains are stitched between their ends in the new order
@@ -218,22 +242,18 @@ foreach name [lsort -unique $freed] {
       }
     }
     if {$loads > 0 || [$net isSpecial]} break
-    set inputs {}
-    if {$driver ne ""} {
-      foreach iterm [[$driver getInst] getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend inputs $iterm
-        }
-      }
-      if {[llength $inputs] != 1 || [string match SDFH* [[[$driver getInst] getMaster] getName]]} {
-        error "scan order: [[$driver getInst] getName] is left driving nothing"
-      }
+    if {$driver eq ""} {
+      odb::dbNet_destroy $net
+      break
+    }
+    set inst [$driver getInst]
+    set input [single_input $inst]
+    if {$input eq "" || [string match SDFH* [[$inst getMaster] getName]]} {
+      error "scan order: [$inst getName] is left driving nothing"
     }
     odb::dbNet_destroy $net
-    set net "NULL"
-    if {$driver eq ""} break
-    set net [[lindex $inputs 0] getNet]
-    odb::dbInst_destroy [$driver getInst]
+    set net [$input getNet]
+    odb::dbInst_destroy $inst
     incr removed
   }
 }
