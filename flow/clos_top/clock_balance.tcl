@@ -59,8 +59,14 @@ proc drop_of {tile_inst} {
   return [[[[$tile_inst findITerm clk] getNet] getFirstOutput] getInst]
 }
 
-# a buffer between a pin and its driver, placed at the pin's cell
-proc delay_pins {pins name} {
+# a buffer between pins and their driver, placed at the first pin's cell or at the cell given
+proc delay_pins {pins name {cell ""} {place ""}} {
+  if {$cell eq ""} {
+    set cell $::delay_cell
+  }
+  if {$place eq ""} {
+    set place [[lindex $pins 0] getInst]
+  }
   set sta_pins [lmap pin $pins { sta::db_to_sta_pin $pin }]
   set held {}
   foreach pin $pins {
@@ -73,9 +79,9 @@ proc delay_pins {pins name} {
   set net [[lindex $pins 0] getNet]
   set net_held [$net isDoNotTouch]
   $net setDoNotTouch false
-  set buffer [insert_buffer -load_pins $sta_pins -buffer_cell $::delay_cell -buffer_name $name -net_name ${name}_net]
+  set buffer [insert_buffer -load_pins $sta_pins -buffer_cell $cell -buffer_name $name -net_name ${name}_net]
   set buffer [$::block findInst [get_full_name $buffer]]
-  set box [[[lindex $pins 0] getInst] getBBox]
+  set box [$place getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
   foreach inst $held {
@@ -169,7 +175,9 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] gate_trees.tcl]
 
 # Where the tiles are late, the top's registers wait for the latest tile: the root's other loads get
-# buffers in series, each step measured.
+# buffers in series at the root, each step measured. These are drop cells, since a small buffer on the
+# top's whole tree, placed at one of its loads, once added 127 ps in one step, and each tile then took
+# five buffers to catch up.
 set offsets [clock_table $latency $::env(RESULTS_DIR)/clock_before.txt]
 set latest [tcl::mathfunc::max {*}[dict values $offsets]]
 set step 0
@@ -179,7 +187,7 @@ while {$latest > $::tolerance && $step < 40} {
     if {[$term isOutputSignal] || [regexp {^clk_(drop|trunk)} [[$term getInst] getName]]} continue
     lappend loads $term
   }
-  set buffer [delay_pins $loads clk_wait_[incr step]]
+  set buffer [delay_pins $loads clk_wait_[incr step] $::env(CLOCK_DROP_CELL) $root]
   [[$buffer findITerm Y] getNet] setDoNotTouch true
   $buffer setDoNotTouch true
   estimate_parasitics -placement

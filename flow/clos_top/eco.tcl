@@ -27,60 +27,127 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 puts "eco: [llength [slew_violators]] pins over the slew limit"
 
-# each cell's master and place, and each net's pins, to find what the repairs change
-set ::eco_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set ::eco_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+# Each cell's master and place and each net's pins are noted before a round's repairs. Afterwards the
+# wires of nets whose pins changed or moved go, so that the router draws them again. The router keeps
+# every other wire.
+proc note_layout {} {
+  set ::eco_cells [dict create]
+  foreach inst [$::block getInsts] {
+    dict set ::eco_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set ::eco_nets [dict create]
+  foreach net [$::block getNets] {
+    dict set ::eco_nets [$net getName] [llength [$net getITerms]]
+  }
 }
-set ::eco_nets [dict create]
-foreach net [$block getNets] {
-  dict set ::eco_nets [$net getName] [llength [$net getITerms]]
+
+proc route_changed {} {
+  set changed [dict create]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $::eco_cells $name] && [dict get $::eco_cells $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  foreach net [$::block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {![dict exists $::eco_nets $name] || [dict get $::eco_nets $name] != [llength [$net getITerms]]} {
+      dict set changed $name $net
+    }
+  }
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $changed] nets routed again"
+  global_route -end_incremental
+  detailed_route {*}$::all_args
 }
+set ::block $block
 
 # Only the ends that miss are repaired, so the link chains are open to it as well. A repair of the
 # design rules here changed 64,000 nets and left the router with 570 violations, so slew is repaired
 # at the pins over the limit alone.
+note_layout
 global_route -start_incremental
+
+# The trunk and the drops were balanced on the placement's estimate, and on the extracted trunk the
+# tiles' clock pins stood up to 47 ps apart. Each tile that is early against the latest by more than
+# half a step gets that many buffers ahead of its drop, a step being one buffer's delay there.
+proc tile_clock_arrival {inst} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 [sta::db_to_sta_pin [$inst findITerm clk]]]
+  if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "eco: no arrival of core_clk at [$inst getName]/clk"
+  }
+  return [expr {($early + $late) / 2}]
+}
+set tile_insts [lsearch -all -inline -exact -index 1 [lmap inst [$block getInsts] { list $inst [[$inst getMaster] getName] }] clos_tile]
+set tile_insts [lmap pair $tile_insts { lindex $pair 0 }]
+set arrivals [dict create]
+foreach inst $tile_insts {
+  dict set arrivals $inst [tile_clock_arrival $inst]
+}
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set step $::env(ECO_CLOCK_STEP)
+set lag_master [[ord::get_db] findMaster $::env(CLOCK_DROP_DELAY_CELL)]
+set lags 0
+dict for {inst arrival} $arrivals {
+  set count [expr {int(floor(($latest - $arrival) / $step + 0.5))}]
+  puts [format "eco: %s clock pin %.1f ps, latest %.1f ps, %d buffers" [$inst getName] $arrival $latest $count]
+  set drop [[[$inst findITerm clk] getNet] getFirstOutput]
+  set drop [$drop getInst]
+  for {set index 0} {$index < $count} {incr index} {
+    set input [$drop findITerm A]
+    set net [$input getNet]
+    set buffer [odb::dbInst_create $block $lag_master "clk_eco_lag_[incr lags]"]
+    set output [odb::dbNet_create $block "clk_eco_lag_${lags}_net"]
+    $output setSigType CLOCK
+    $input disconnect
+    $input connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lassign [$drop getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $output setDoNotTouch true
+    $buffer setDoNotTouch true
+  }
+}
+global_connect
+
 stronger_drivers 3 {}
 split_segments 1 {} eco
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 6
 detailed_placement
 check_placement
-
-# Wires of nets whose pins changed or moved go, so that the router draws them again. The router keeps
-# every other wire.
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $::eco_cells $name] && [dict get $::eco_cells $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {![dict exists $::eco_nets $name] || [dict get $::eco_nets $name] != [llength [$net getITerms]]} {
-    dict set changed $name $net
-  }
-}
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $changed] nets routed again"
-global_route -end_incremental
-detailed_route {*}$::all_args
-
+route_changed
 read_extraction 5_2_route_eco
 puts "eco: after"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 puts "eco: [llength [slew_violators]] pins over the slew limit"
+
+# A rerouted segment can detour anew. Such pins get a second round of slew repair alone.
+if {[llength [slew_violators]] > 0} {
+  note_layout
+  global_route -start_incremental
+  stronger_drivers 2 {}
+  split_segments 1 {} eco_again
+  detailed_placement
+  check_placement
+  route_changed
+  read_extraction 5_2_route_eco
+  puts "eco: after the second slew round"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  puts "eco: [llength [slew_violators]] pins over the slew limit"
+}

@@ -19,14 +19,17 @@ export CLOCK_GATE_CELL = ICGx3_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 6
 
 # global route
-# The router keeps 15% of each layer in reserve at the top, against the platform's 25%. The spine's strap
+# The router keeps 10% of each layer in reserve at the top, against the platform's 25%. The spine's strap
 # columns lose up to a third of their horizontal tracks to the via stacks of the rails, and at 25% the
 # columns nearest the die's centre line, which every link across the die passes, overflow by one track.
+# At 15% the columns beside the middle tiles' notch walls still overflowed by one or two tracks in 19
+# to 36 gcells, which detailed routing cleared in every run, and 100 rounds of rip-up instead of 30 left
+# the same 31. At 10% a few such gcells are left (runs/top-closure.rst).
 export PRE_GLOBAL_ROUTE_TCL = $(here)fastroute.tcl
 
 # link segments over the slew limit on the global route's wires get stronger drivers or are split
 export POST_GLOBAL_ROUTE_TCL = $(here)grt_repair.tcl
-export ROUTE_LAYER_ADJUSTMENT = 0.15
+export ROUTE_LAYER_ADJUSTMENT = 0.10
 
 # final
 # The drop is judged from the bumps (ir.tcl and sign-off), so the final report leaves out the flow's own
@@ -42,3 +45,4 @@ export POST_DETAIL_ROUTE_TCL = $(here)eco.tcl
 export EXTRACT_EXE ?= openroad
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 0
+export ECO_CLOCK_STEP = 25

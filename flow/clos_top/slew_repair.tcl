@@ -10,9 +10,11 @@ proc slew_violators {} {
   foreach line [split $text \n] {
     if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
     set pin [get_pins -quiet $name]
-    if {$pin ne ""} {
-      lappend pins $pin
-    }
+    if {$pin eq ""} continue
+    # the clock tree's own buffers are left to the tree builder's slew bound
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[$net getSigType] eq "CLOCK" || [string match clk* [$net getName]]} continue
+    lappend pins $pin
   }
   return $pins
 }
