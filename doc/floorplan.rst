@@ -224,8 +224,13 @@ there.
      - 13,982
 
 The top holds 2.8 times the planned 14,000 cells of its own and 1.4 times the
-28,000 of the locked size. With eight placed tiles of 34,408 cells each the
-two levels hold about 315,000 cells against the planned 230,000.
+28,000 of the locked size. The routed tile needs 38,534 cells, taps and
+fillers left out (record tile-scan-order). Of these, 2,458 are hold buffers
+behind the ``cl_flit`` and ``eg_flit`` inputs, whose hold is timed from 0 ps
+after the mean clock arrival, and 298 are hold buffers on the scan chains.
+Both levels are therefore planned at eight tiles of 38,534 cells and the
+45,570 routed cells of the top's own (record signoff-clean), 353,842 cells in
+all, in place of the first plan of 230,000.
 
 Pins
 ----
