@@ -124,10 +124,16 @@ of the plan added R1 to R4.
        the IR run sees too little power in the flop arrays.
      - high
      - The virus inverts the phase of its alternation once every
-       ``QUEUE_DEPTH`` flits, so a reused entry receives the other word.
+       ``QUEUE_DEPTH`` flits, so a reused entry receives the other word. A
+       link stage or egress FIFO takes every eighth flit of a port, all in one
+       phase, so the phase also turns every 40 flits, and each port then moves
+       one slice port on. The header carries the sequence number, inverted
+       with the data. Only the egress index stays fixed: bits 68:66 in the
+       FIFO slots and link stages, and bits 67:66 in the queue entries.
      - Testbench run workload, and the project check ``toggle-rates``, which
-       measures the toggle rate of every stored flit bit of the queue entries,
-       egress FIFO slots and link stages in the workload's gate-level activity.
+       reads the activity of sign-off's power at both levels and allows at
+       most 5% of the stored flit bits of the queue entries, egress FIFO slots
+       or link stages without a toggle.
    * - R3
      - With every request bit set under uniform load, the matchers pick
        uplinks by their own pointers, ingress switches collide as if at

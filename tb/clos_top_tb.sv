@@ -9,7 +9,7 @@ module clos_top_tb;
   localparam int LATENCY_LIMIT = 11;
   localparam int BURST_LENGTH = 3 * QUEUE_DEPTH;
   localparam int VIRUS_WINDOW = 1500;
-  localparam int VIRUS_STEP = 64;
+  localparam int VIRUS_STEP = 40;
   localparam real THROUGHPUT_LIMIT = 0.70;
   localparam logic [31:0] ID_VALUE = {ID_CODE, 8'(EGRESS_DEPTH), 8'(QUEUE_DEPTH)};
   localparam logic [CLUSTERS-1:0] ALL_PORTS = '1;
@@ -354,15 +354,16 @@ module clos_top_tb;
       end
   endfunction
 
-  // every VIRUS_STEP flits the virus moves each port one egress switch and one slice port on, so that an
-  // entry stores new destination bits and a link stage or egress FIFO gets each port's word in both phases
+  // Every VIRUS_STEP flits the virus moves each port one slice port on, so that the port bits stored in an
+  // entry change. The egress switch keeps its sequence: a step in it made flits of the routed netlists
+  // meet, so bits 67:66 of an entry stay fixed.
   function automatic int pick_dest(int c);
     int n;
     int dest;
     n = sent[c];
     case (gen_dest_rule)
       DEST_SWEEP: dest = (c + n) % CLUSTERS;
-      DEST_VIRUS: dest = 4 * ((c / 4 + c % 4 + n + n / VIRUS_STEP) % 8) + (c + n / VIRUS_STEP) % 4;
+      DEST_VIRUS: dest = 4 * ((c / 4 + c % 4 + n) % 8) + (c + n / VIRUS_STEP) % 4;
       DEST_FIXED: dest = gen_fixed_dest;
       DEST_SPREAD: dest = PORTS * ((c / PORTS + n) % TILES) + (c + n) % PORTS;
       default: dest = int'(traffic_random() % CLUSTERS);
@@ -374,18 +375,23 @@ module clos_top_tb;
     logic [63:0] data;
     logic [31:0] header;
     bit invert;
+    bit turn;
     int n;
     n = sent[c];
     sequence_number[c]++;
     if (gen_virus_data) begin
-      // flits n and n + QUEUE_DEPTH usually share a queue entry, so the phase flips once more
-      // every QUEUE_DEPTH flits and each entry is written with the inverse of its last word
-      invert = (n + n / QUEUE_DEPTH) % 2 == 1;
+      // Flits n and n + QUEUE_DEPTH usually share a queue entry, so the phase flips once more every
+      // QUEUE_DEPTH flits and each entry is written with the inverse of its last word. A link stage or
+      // egress FIFO takes every eighth flit of a port, all in one phase, so the phase also turns every
+      // VIRUS_STEP flits.
+      turn = (n / VIRUS_STEP) % 2 == 1;
+      invert = ((n + n / QUEUE_DEPTH) % 2 == 1) ^ turn;
       data = invert ? ~pattern[c] : pattern[c];
 
-      // the sequence number flips with the data but for bit 2, which changes at every rewrite of an
-      // entry by itself and would otherwise stay put
-      header = sequence_number[c] ^ (invert ? 32'hFFFF_FFFB : 32'h0);
+      // The sequence number flips with the data but for bit 2, which changes at every rewrite of an
+      // entry by itself and follows the turn alone. VIRUS_STEP is no power of two, so that no higher
+      // bit of the sequence number turns in step with the phase.
+      header = sequence_number[c] ^ (invert ? 32'hFFFF_FFFB : 32'h0) ^ (turn ? 32'h4 : 32'h0);
     end else begin
       data = {1'b0, 5'(c), 2'b00, sequence_number[c][23:0], traffic_random()};
       header = traffic_random();
