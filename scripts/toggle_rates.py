@@ -3,12 +3,15 @@ import re
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--saif", required=True, help="gate-level activity of the workload window")
+parser.add_argument("--top-activity", help="sign-off's activity.tcl of the top")
+parser.add_argument("--tile-activity", help="sign-off's activity.tcl of the tile")
+parser.add_argument("--saif", help="gate-level activity of the workload window, in place of sign-off's")
 parser.add_argument("--scope", default="clos_top_tb/dut", help="instance path of the top in the SAIF")
-parser.add_argument("--top-netlist", required=True, help="top netlist that the SAIF was written from")
-parser.add_argument("--tile-netlist", required=True, help="tile netlist that the SAIF was written from")
+parser.add_argument("--top-netlist", required=True, help="top netlist that the activity was written from")
+parser.add_argument("--tile-netlist", required=True, help="tile netlist that the activity was written from")
 parser.add_argument("--top-module", default="clos_top")
 parser.add_argument("--tile-module", default="clos_tile")
+parser.add_argument("--clock", default="clk", help="core clock port, whose rate must match the period")
 parser.add_argument("--period", type=float, default=0.888, help="core clock period in ns")
 parser.add_argument("--never-limit", type=float, default=5.0, help="largest share of a group's bits that never toggle, in %")
 parser.add_argument("--out", required=True)
@@ -100,6 +103,41 @@ def read_saif(path):
     return header, nets
 
 
+# sign-off's activity: one line per pin or port, rate in toggles per second and duty, then the loader
+ACTIVITY_LINE = re.compile(r'set "::so::activity\((.+)\)" \{(\S+) (\S+)\}')
+
+
+def read_activity(path):
+    rates = {}
+    depth = 0
+    with open(path) as activity:
+        for number, line in enumerate(activity, 1):
+            text = line.strip()
+            if depth or text.startswith("foreach "):
+                depth += text.count("{") - text.count("}")
+                continue
+            if not text:
+                continue
+            match = ACTIVITY_LINE.fullmatch(text)
+            if not match:
+                raise ReadError(f"{path}:{number}: unparsed line {text[:60]}")
+            name = unescape(match.group(1))
+            try:
+                rate, duty = float(match.group(2)), float(match.group(3))
+            except ValueError:
+                raise ReadError(f"{path}:{number}: rate or duty of {name} is not a number")
+            if rate < 0 or not 0 <= duty <= 1:
+                raise ReadError(f"{path}:{number}: rate {rate:g} or duty {duty:g} of {name} out of range")
+            if name in rates:
+                raise ReadError(f"{path}:{number}: {name} appears twice")
+            rates[name] = rate
+    if depth:
+        raise ReadError(f"{path}: ends inside an open block")
+    if not rates:
+        raise ReadError(f"{path}: holds no activity")
+    return rates
+
+
 def saif_seconds(header, key, path):
     words = " ".join(header.get(key, []))
     match = re.fullmatch(r"([\d.]+)\s*(\w+)?", words)
@@ -152,9 +190,9 @@ def read_module(path, module):
         master, name = cell.group(1), identifier(cell.group(2))
         pins = {pin: identifier(net) for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", cell.group(3))}
         instances[name] = master
-        output = pins.get("QN") or pins.get("Q")
-        if "CLK" in pins and output and "D" in pins:
-            flops[name] = (output, pins["D"])
+        output = "QN" if "QN" in pins else "Q"
+        if "CLK" in pins and output in pins and "D" in pins:
+            flops[name] = (output, pins[output], pins["D"])
     if not nets:
         raise ReadError(f"{path}: module {module} declares no net")
     return nets, flops, instances
@@ -168,6 +206,26 @@ def same_nets(netlist_nets, saif_nets, where, netlist):
                         f"({' '.join(missing[:3])}), {len(extra)} only in the SAIF ({' '.join(extra[:3])})")
 
 
+# every pin in the activity must belong to an instance of the netlist, and every port to its ports
+def same_pins(rates, nets, instances, path, netlist):
+    unknown = []
+    for name in rates:
+        instance, _, pin = name.rpartition(".")
+        if (instance and instance not in instances) or (not instance and pin not in nets):
+            unknown.append(name)
+    if unknown:
+        raise ReadError(f"{path} does not match {netlist}: {len(unknown)} pins or ports not in the netlist "
+                        f"({' '.join(sorted(unknown)[:3])})")
+
+
+def check_clock(rates, path):
+    if args.clock not in rates:
+        raise ReadError(f"{path}: no rate for the clock {args.clock}")
+    edges = rates[args.clock] * args.period * 1e-9
+    if abs(edges - 2.0) > 0.02:
+        raise ReadError(f"{path}: clock {args.clock} toggles {edges:.3f} times a cycle of {args.period:g} ns, not 2")
+
+
 def fail(message):
     text = f"error: {message}\nverdict ERROR\nfigure not measured: {message}\n"
     with open(args.out, "w") as out:
@@ -176,55 +234,95 @@ def fail(message):
     sys.exit(2)
 
 
-try:
-    header, saif_nets = read_saif(args.saif)
-    duration, _ = saif_seconds(header, "DURATION", args.saif)
-    scale, unit = saif_seconds(header, "TIMESCALE", args.saif)
-    if unit not in TIME_UNITS or duration <= 0:
-        raise ReadError(f"{args.saif}: timescale {scale} {unit} or duration {duration} unusable")
-    cycles = duration * scale * TIME_UNITS[unit] / (args.period * 1e-9)
+# toggles per cycle at a flop's output and data input; the SAIF counts whole toggles, the activity gives rates
+def saif_level(counts, cycles, where):
+    def rates(flop, output_pin, output, data):
+        # an output that changes more often than its data input means a netlist mix-up
+        if counts[output] > counts[data] + 1:
+            raise ReadError(f"{where}/{flop}: output toggles {counts[output]} times, data input {counts[data]}")
+        return counts[output] / cycles
+    return rates
 
-    top_path = tuple(args.scope.split("/"))
-    if top_path not in saif_nets:
-        raise ReadError(f"{args.saif}: no nets under {args.scope}")
+
+def activity_level(activity, path):
+    def rates(flop, output_pin, output, data):
+        for pin in (output_pin, "D"):
+            if f"{flop}.{pin}" not in activity:
+                raise ReadError(f"{path}: no rate for {flop}.{pin}")
+        output_rate = activity[f"{flop}.{output_pin}"] * args.period * 1e-9
+        data_rate = activity[f"{flop}.D"] * args.period * 1e-9
+        if output_rate > data_rate * 1.01 + 1e-3:
+            raise ReadError(f"{path}: {flop} output toggles {output_rate:.4f} times a cycle, data input {data_rate:.4f}")
+        return output_rate
+    return rates
+
+
+try:
+    if args.saif and (args.top_activity or args.tile_activity):
+        raise ReadError("give either --saif or --top-activity with --tile-activity, not both")
+    if not args.saif and not (args.top_activity and args.tile_activity):
+        raise ReadError("no activity: give --top-activity and --tile-activity, or --saif")
     top_nets, top_flops, top_instances = read_module(args.top_netlist, args.top_module)
-    tile_nets, tile_flops, _ = read_module(args.tile_netlist, args.tile_module)
-    same_nets(top_nets, saif_nets[top_path], args.scope, args.top_netlist)
+    tile_nets, tile_flops, tile_instances = read_module(args.tile_netlist, args.tile_module)
     copies = sorted(name for name, master in top_instances.items() if master == args.tile_module)
     if not copies:
         raise ReadError(f"{args.top_netlist}: no {args.tile_module} instance")
-    for copy in copies:
-        if top_path + (copy,) not in saif_nets:
-            raise ReadError(f"{args.saif}: no nets under {args.scope}/{copy}")
-        same_nets(tile_nets, saif_nets[top_path + (copy,)], f"{args.scope}/{copy}", args.tile_netlist)
-    levels = {"top": [(top_path, top_flops)], "tile": [(top_path + (copy,), tile_flops) for copy in copies]}
+
+    if args.saif:
+        header, saif_nets = read_saif(args.saif)
+        duration, _ = saif_seconds(header, "DURATION", args.saif)
+        scale, unit = saif_seconds(header, "TIMESCALE", args.saif)
+        if unit not in TIME_UNITS or duration <= 0:
+            raise ReadError(f"{args.saif}: timescale {scale} {unit} or duration {duration} unusable")
+        cycles = duration * scale * TIME_UNITS[unit] / (args.period * 1e-9)
+        top_path = tuple(args.scope.split("/"))
+        if top_path not in saif_nets:
+            raise ReadError(f"{args.saif}: no nets under {args.scope}")
+        same_nets(top_nets, saif_nets[top_path], args.scope, args.top_netlist)
+        levels = {"top": [(top_flops, saif_level(saif_nets[top_path], cycles, args.scope))], "tile": []}
+        for copy in copies:
+            where = f"{args.scope}/{copy}"
+            if top_path + (copy,) not in saif_nets:
+                raise ReadError(f"{args.saif}: no nets under {where}")
+            same_nets(tile_nets, saif_nets[top_path + (copy,)], where, args.tile_netlist)
+            levels["tile"].append((tile_flops, saif_level(saif_nets[top_path + (copy,)], cycles, where)))
+        source = [f"activity {args.saif}, scope {args.scope}",
+                  f"window {duration * scale:g} {unit}, {cycles:.1f} cycles of {args.period:g} ns",
+                  f"top netlist {args.top_netlist}",
+                  f"tile netlist {args.tile_netlist}, {len(copies)} copies, each with its own rates"]
+    else:
+        top_activity = read_activity(args.top_activity)
+        tile_activity = read_activity(args.tile_activity)
+        same_pins(top_activity, top_nets, top_instances, args.top_activity, args.top_netlist)
+        same_pins(tile_activity, tile_nets, tile_instances, args.tile_activity, args.tile_netlist)
+        check_clock(top_activity, args.top_activity)
+        check_clock(tile_activity, args.tile_activity)
+        levels = {"top": [(top_flops, activity_level(top_activity, args.top_activity))],
+                  "tile": [(tile_flops, activity_level(tile_activity, args.tile_activity))]}
+        source = [f"top activity {args.top_activity}",
+                  f"tile activity {args.tile_activity}, the rates of the copy that sign-off's power runs",
+                  f"rates per second taken per cycle of {args.period:g} ns",
+                  f"top netlist {args.top_netlist}",
+                  f"tile netlist {args.tile_netlist}"]
 
     results = []
     for name, level, pattern, expected in GROUPS:
         rates = []
         never = {}
-        for path, flops in levels[level]:
-            counts = saif_nets[path]
-            for flop, (output, data) in flops.items():
+        for flops, rate_of in levels[level]:
+            for flop, (output_pin, output, data) in flops.items():
                 match = re.fullmatch(pattern, flop)
                 if not match:
                     continue
-                # an output that changes more often than its data input means a netlist mix-up
-                if counts[output] > counts[data] + 1:
-                    raise ReadError(f"{'/'.join(path)}/{flop}: output toggles {counts[output]} times, "
-                                    f"data input {counts[data]}")
-                rates.append(counts[output] / cycles)
-                if counts[output] == 0:
+                rate = rate_of(flop, output_pin, output, data)
+                rates.append(rate)
+                if rate == 0:
                     never[int(match.group(1))] = never.get(int(match.group(1)), 0) + 1
         results.append((name, expected, rates, never))
 except (OSError, KeyError, ReadError) as error:
     fail(error)
 
-lines = [
-    f"activity {args.saif}, scope {args.scope}",
-    f"window {duration * scale:g} {unit}, {cycles:.1f} cycles of {args.period:g} ns",
-    f"top netlist {args.top_netlist}",
-    f"tile netlist {args.tile_netlist}, {len(copies)} copies",
+lines = source + [
     "",
     "Rates are toggles per bit and core clock cycle, at the output of each stored flit bit. The floor is",
     "half the expected mean of the group under the power virus. Each port accepts 0.8 flits per cycle into",
