@@ -1,9 +1,6 @@
 CHECKS := $(BUILD)/checks
-CHECK_SCRIPTS := flat-timing ir-sum vt-mix sizes
-
-# The toggle rates read the activity of activity-top, which make signoff does not build, so they run
-# on their own: make check-toggle-rates.
-OWN_CHECKS := $(CHECK_SCRIPTS) toggle-rates
+CHECK_SCRIPTS := flat-timing ir-sum vt-mix sizes toggle-rates
+OWN_CHECKS := $(CHECK_SCRIPTS)
 
 SIGNOFF_TILE ?= $(BUILD)/signoff/clos_tile
 SIGNOFF_TOP ?= $(BUILD)/signoff/clos_top
@@ -120,21 +117,37 @@ check-sizes-bad:
 	grep "^FAIL channel gen_tile\[2\].u_tile to gen_tile\[3\].u_tile 13.000 um" $(CHECKS)/sizes-bad/summary.txt
 	test $$(grep -c "^FAIL" $(CHECKS)/sizes-bad/summary.txt) -eq 1
 
-# stored flit bits under the power virus, read through the netlists that wrote the activity
-TOGGLE_SAIF ?= $(BUILD)/ir/activity/workload.saif
-TOGGLE_TOP_NETLIST ?= $(BUILD)/ir/activity/clos_top.v
-TOGGLE_TILE_NETLIST ?= $(BUILD)/ir/activity/clos_tile.v
+# stored flit bits in the activity of sign-off's power, read through the final netlists
+TOGGLE_TOP_ACTIVITY ?= $(SIGNOFF_TOP)/activity/activity.tcl
+TOGGLE_TILE_ACTIVITY ?= $(SIGNOFF_TILE)/activity/activity.tcl
 
 check-toggle-rates:
 	rm -rf $(CHECKS)/toggle-rates
 	mkdir -p $(CHECKS)/toggle-rates
-	python3 -B scripts/toggle_rates.py --saif $(TOGGLE_SAIF) --top-netlist $(TOGGLE_TOP_NETLIST) \
-	  --tile-netlist $(TOGGLE_TILE_NETLIST) --out $(CHECKS)/toggle-rates/summary.txt
+	python3 -B scripts/toggle_rates.py --top-activity $(TOGGLE_TOP_ACTIVITY) --tile-activity $(TOGGLE_TILE_ACTIVITY) \
+	  --top-netlist $(CHECK_TOP_NETLIST) --tile-netlist $(CHECK_TILE_NETLIST) --out $(CHECKS)/toggle-rates/summary.txt
 
-# two of the sixteen queue entry bits never toggle while every mean stays above its floor
+# One of the eight queue entry bits never toggles while every mean stays above its floor, in the
+# activity form and in a SAIF of two copies. A garbled line and a missing file give no verdict.
+TOGGLE_BAD := $(CHECKS)/toggle-rates-bad
+TOGGLE_BAD_NETLISTS := --top-netlist tests/cases/toggle_top.v --tile-netlist tests/cases/toggle_tile.v
+TOGGLE_BAD_TOP := --top-activity tests/cases/toggle_top_activity.tcl
+
 check-toggle-rates-bad:
-	mkdir -p $(CHECKS)/toggle-rates-bad
-	! python3 -B scripts/toggle_rates.py --saif tests/cases/toggle_stuck_entries.saif --top-netlist tests/cases/toggle_top.v \
-	  --tile-netlist tests/cases/toggle_tile.v --out $(CHECKS)/toggle-rates-bad/summary.txt
-	grep "^FAIL queue entries: 12.5% of bits never toggle" $(CHECKS)/toggle-rates-bad/summary.txt
-	test $$(grep -c "^FAIL" $(CHECKS)/toggle-rates-bad/summary.txt) -eq 1
+	rm -rf $(TOGGLE_BAD)
+	mkdir -p $(TOGGLE_BAD)
+	! python3 -B scripts/toggle_rates.py $(TOGGLE_BAD_TOP) --tile-activity tests/cases/toggle_stuck_entries.tcl \
+	  $(TOGGLE_BAD_NETLISTS) --out $(TOGGLE_BAD)/summary.txt
+	grep "^FAIL queue entries: 12.5% of bits never toggle" $(TOGGLE_BAD)/summary.txt
+	test $$(grep -c "^FAIL" $(TOGGLE_BAD)/summary.txt) -eq 1
+	! python3 -B scripts/toggle_rates.py --saif tests/cases/toggle_stuck_entries.saif $(TOGGLE_BAD_NETLISTS) \
+	  --out $(TOGGLE_BAD)/saif.txt
+	grep "^FAIL queue entries: 12.5% of bits never toggle" $(TOGGLE_BAD)/saif.txt
+	test $$(grep -c "^FAIL" $(TOGGLE_BAD)/saif.txt) -eq 1
+	sed '5s/}$$/ 0}/' tests/cases/toggle_stuck_entries.tcl > $(TOGGLE_BAD)/garbled.tcl
+	! python3 -B scripts/toggle_rates.py $(TOGGLE_BAD_TOP) --tile-activity $(TOGGLE_BAD)/garbled.tcl \
+	  $(TOGGLE_BAD_NETLISTS) --out $(TOGGLE_BAD)/garbled.txt
+	grep "^error: .*garbled.tcl:5: unparsed line" $(TOGGLE_BAD)/garbled.txt
+	! python3 -B scripts/toggle_rates.py $(TOGGLE_BAD_TOP) --tile-activity $(TOGGLE_BAD)/missing.tcl \
+	  $(TOGGLE_BAD_NETLISTS) --out $(TOGGLE_BAD)/missing.txt
+	grep "^verdict ERROR" $(TOGGLE_BAD)/missing.txt
