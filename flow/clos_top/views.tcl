@@ -13,9 +13,8 @@ read_db $::env(VIEW_ODB)
 read_sdc $::env(VIEW_SDC)
 source $platform/setRC.tcl
 
+# the wires of sign-off's extraction (flow/extract.tcl)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(VIEW_SPEF)
 read_spef $::env(VIEW_SPEF)
 
 write_timing_model -library_name clos_top_$::env(VIEW_CORNER) -cell_name clos_top $::env(VIEW_LIB)
