@@ -15,6 +15,8 @@ handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .v .lef \
 HANDOFF_FILES = $(call handoff_files,clos_tile) $(call handoff_files,clos_top)
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 
+.SECONDARY: $(HANDOFF_LOGS)/clos_tile.spef $(HANDOFF_LOGS)/clos_top.spef
+
 .PHONY: handoff handoff-inputs
 
 handoff:
@@ -26,7 +28,7 @@ handoff:
 	  echo "# build $(HANDOFF_BUILD)"; \
 	  $(foreach level,clos_tile clos_top,\
 	    echo "# database $(level) $(HANDOFF_ODB_$(level)) sha256 $$(sha256sum $(HANDOFF_ODB_$(level)) | cut -d ' ' -f 1)";) \
-	  echo "# parasitics extracted from each database with the kit's rcx_patterns.rules, a laypnr session for each corner"; \
+	  echo "# parasitics extracted in OpenROAD from each level's final DEF with the kit's rcx_patterns.rules, as sign-off extracts; one file for all corners"; \
 	  cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_FILES)); } > $(HANDOFF_DIR)/manifest.txt.new
 	mv $(HANDOFF_DIR)/manifest.txt.new $(HANDOFF_DIR)/manifest.txt
 	cd $(HANDOFF_DIR) && ls -l $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_FILES)) manifest.txt
@@ -36,7 +38,7 @@ handoff:
 handoff-inputs:
 	@missing=0; \
 	for file in $(HANDOFF_ODB_clos_tile) $(HANDOFF_ODB_clos_top) \
-	  $(foreach level,clos_tile clos_top,$(HANDOFF_BUILD)/$(level)/final.gds $(HANDOFF_BUILD)/$(level)/final.v \
+	  $(foreach level,clos_tile clos_top,$(HANDOFF_BUILD)/$(level)/final.gds $(HANDOFF_BUILD)/$(level)/final.v $(HANDOFF_BUILD)/$(level)/final.def \
 	    $(addprefix constraints/$(level).,$(addsuffix .sdc,$(HANDOFF_SDC_$(level)) views))); do \
 	  test -s $$file || { echo "handoff: missing $$file"; missing=1; }; \
 	done; \
@@ -67,16 +69,32 @@ $(HANDOFF_DIR)/clos_top/clos_top.lef:
 	  || { tail -20 $(HANDOFF_LOGS)/clos_top.lef.log; exit 1; }
 	grep "^abstract:" $(HANDOFF_LOGS)/clos_top.lef.log
 
-# Liberty and SPEF of each corner, one session a corner, since with several corners loaded every model
-# takes the slow clock-to-output. The top's session reads the tile's view of the same corner.
-$(HANDOFF_DIR)/clos_tile/clos_tile_%.lib $(HANDOFF_DIR)/clos_tile/clos_tile_%.spef:
-	FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$* VIEW_SOURCE=routed VIEW_ODB=$(HANDOFF_ODB_clos_tile) VIEW_SDC=constraints/clos_tile.views.sdc \
-	  VIEW_LIB=$(HANDOFF_DIR)/clos_tile/clos_tile_$*.lib \
+# The wires of each level, extracted in OpenROAD from its final DEF as sign-off extracts them. The kit
+# has one set of extraction rules, so each corner's file holds the same wires.
+HANDOFF_LEFS_clos_tile = $(EXTRACT_LEFS)
+HANDOFF_LEFS_clos_top = $(EXTRACT_LEFS) $(HANDOFF_BUILD)/clos_tile/views/clos_tile.lef
+
+$(HANDOFF_LOGS)/%.spef:
+	EXTRACT_LEFS="$(HANDOFF_LEFS_$*)" EXTRACT_DEF=$(HANDOFF_BUILD)/$*/final.def EXTRACT_SPEF=$@ FLOW_HOME=$(FLOW_HOME) \
+	  $(EXTRACT_EXE) -threads 4 -exit flow/extract.tcl > $(HANDOFF_LOGS)/$*.extract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/$*.extract.log; exit 1; }
+
+$(HANDOFF_DIR)/clos_tile/clos_tile_%.spef: $(HANDOFF_LOGS)/clos_tile.spef
+	cp $< $@
+
+$(HANDOFF_DIR)/clos_top/clos_top_%.spef: $(HANDOFF_LOGS)/clos_top.spef
+	cp $< $@
+
+# Liberty of each corner, one session a corner, since with several corners loaded every model takes the
+# slow clock-to-output. The top's session reads the tile's view of the same corner.
+$(HANDOFF_DIR)/clos_tile/clos_tile_%.lib: $(HANDOFF_LOGS)/clos_tile.spef
+	FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$* VIEW_SOURCE=routed VIEW_ODB=$(HANDOFF_ODB_clos_tile) VIEW_SPEF=$< \
+	  VIEW_SDC=constraints/clos_tile.views.sdc VIEW_LIB=$@ \
 	  $(LAYPNR) -threads 4 -exit flow/clos_tile/views.tcl > $(HANDOFF_LOGS)/clos_tile_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/clos_tile_$*.log; exit 1; }
 
-$(HANDOFF_DIR)/clos_top/clos_top_%.lib $(HANDOFF_DIR)/clos_top/clos_top_%.spef: $(HANDOFF_DIR)/clos_tile/clos_tile_%.lib
+$(HANDOFF_DIR)/clos_top/clos_top_%.lib: $(HANDOFF_DIR)/clos_tile/clos_tile_%.lib $(HANDOFF_LOGS)/clos_top.spef
 	FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$* VIEW_TILE_LIB=$< VIEW_ODB=$(HANDOFF_ODB_clos_top) VIEW_SDC=constraints/clos_top.views.sdc \
-	  VIEW_LIB=$(HANDOFF_DIR)/clos_top/clos_top_$*.lib VIEW_SPEF=$(HANDOFF_DIR)/clos_top/clos_top_$*.spef \
+	  VIEW_LIB=$@ VIEW_SPEF=$(HANDOFF_LOGS)/clos_top.spef \
 	  $(LAYPNR) -threads 4 -exit flow/clos_top/views.tcl > $(HANDOFF_LOGS)/clos_top_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/clos_top_$*.log; exit 1; }
