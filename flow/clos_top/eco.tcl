@@ -22,6 +22,10 @@ proc read_extraction {name} {
   }
 }
 read_extraction 5_2_route_drt
+
+# the port delays count from the mean arrival on the extracted tree, as in sign-off
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
 puts "eco: before"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -75,13 +79,19 @@ set ::block $block
 
 # Only the ends that miss are repaired, so the link chains are open to it as well. A repair of the
 # design rules here changed 64,000 nets and left the router with 570 violations, so slew is repaired
-# at the pins over the limit alone.
+# at the pins over the limit alone. Setup repair moves no cells and places nothing again.
 note_layout
 global_route -start_incremental
 
-# The trunk and the drops were balanced on the placement's estimate, and on the extracted trunk the
-# tiles' clock pins stood up to 47 ps apart. Each tile that is early against the latest by more than
-# half a step gets that many buffers ahead of its drop, a step being one buffer's delay there.
+# Setup is repaired first, on the extracted wires alone: after the edits below the repair timed their
+# new nets on estimates, ended worse in full and was taken back.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_placing_again
+
+# The trunk, the drops and the top's own tree were balanced on the placement's estimate. On the
+# extracted wires the tiles' clock pins stood up to 47 ps apart, and the top's registers up to 80 ps
+# after the tiles' registers (pin and view latency). Each tile that is early against the later of the
+# latest tile and the top's mean less the view latency gets buffers ahead of its drop, a step being one
+# buffer's delay there.
 proc tile_clock_arrival {inst} {
   with_output_to_variable text [list report_arrival -scene slow -digits 3 [sta::db_to_sta_pin [$inst findITerm clk]]]
   if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
@@ -89,13 +99,33 @@ proc tile_clock_arrival {inst} {
   }
   return [expr {($early + $late) / 2}]
 }
+
+# insertion of the tile's view at the slow corner, the mean of its early and late tree paths
+proc view_latency {} {
+  set handle [open [lsearch -inline $::env(SLOW_LIB_FILES) *clos_tile*]]
+  set text [read $handle]
+  close $handle
+  set at [string first {pin("clk")} $text]
+  set sum 0.0
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set start [string first cell_rise $text [string first "timing_type : $type" $text $at]]
+    if {![regexp {values\s*\(\s*"\s*([-0-9.eE]+)} [string range $text $start [expr {$start + 200}]] -> value]} {
+      error "eco: no $type in the tile's slow view"
+    }
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / 2}]
+}
 set tile_insts [lsearch -all -inline -exact -index 1 [lmap inst [$block getInsts] { list $inst [[$inst getMaster] getName] }] clos_tile]
 set tile_insts [lmap pair $tile_insts { lindex $pair 0 }]
 set arrivals [dict create]
 foreach inst $tile_insts {
   dict set arrivals $inst [tile_clock_arrival $inst]
 }
-set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set top_mean [mean_clock_arrival core_clk slow]
+set latency [view_latency]
+set latest [expr {max([tcl::mathfunc::max {*}[dict values $arrivals]], $top_mean - $latency)}]
+puts [format "eco: top's registers at %.1f ps, view latency %.1f ps, tile pins aimed at %.1f ps" $top_mean $latency $latest]
 set step $::env(ECO_CLOCK_STEP)
 set lag_master [[ord::get_db] findMaster $::env(CLOCK_DROP_DELAY_CELL)]
 set lags 0
@@ -104,9 +134,13 @@ dict for {inst arrival} $arrivals {
   puts [format "eco: %s clock pin %.1f ps, latest %.1f ps, %d buffers" [$inst getName] $arrival $latest $count]
   set drop [[[$inst findITerm clk] getNet] getFirstOutput]
   set drop [$drop getInst]
+  set held [$drop isDoNotTouch]
+  $drop setDoNotTouch false
   for {set index 0} {$index < $count} {incr index} {
     set input [$drop findITerm A]
     set net [$input getNet]
+    set net_held [$net isDoNotTouch]
+    $net setDoNotTouch false
     set buffer [odb::dbInst_create $block $lag_master "clk_eco_lag_[incr lags]"]
     set output [odb::dbNet_create $block "clk_eco_lag_${lags}_net"]
     $output setSigType CLOCK
@@ -114,18 +148,19 @@ dict for {inst arrival} $arrivals {
     $input connect $output
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
+    $net setDoNotTouch $net_held
     lassign [$drop getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     $output setDoNotTouch true
     $buffer setDoNotTouch true
   }
+  $drop setDoNotTouch $held
 }
 global_connect
 
 stronger_drivers 3 {}
 split_segments 1 {} eco
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 6
 detailed_placement
 check_placement
@@ -136,17 +171,20 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 puts "eco: [llength [slew_violators]] pins over the slew limit"
 
-# A rerouted segment can detour anew. Such pins get a second round of slew repair alone.
-if {[llength [slew_violators]] > 0} {
+# A rerouted segment can detour anew, and the first round's repairs meet on estimates for the wires
+# that they add. Up to three more rounds repair slew and setup again on each new extraction.
+for {set round 2} {$round <= 4 && ([llength [slew_violators]] > 0 || [sta::worst_slack_cmd max] < 0)} {incr round} {
   note_layout
   global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_placing_again
   stronger_drivers 2 {}
-  split_segments 1 {} eco_again
+  split_segments 1 {} eco_$round
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 1
   detailed_placement
   check_placement
   route_changed
   read_extraction 5_2_route_eco
-  puts "eco: after the second slew round"
+  puts "eco: after round $round"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   puts "eco: [llength [slew_violators]] pins over the slew limit"

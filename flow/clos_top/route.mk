@@ -14,9 +14,9 @@ export CLOCK_GATE_GROUP = 20
 export CLOCK_GATE_CELL = ICGx3_ASAP7_75t_L
 
 # repair after the tree
-# Hold is padded by 6 ps, because the tiles' views read hold inside a tile a few ps better than flat
-# timing does.
-export HOLD_SLACK_MARGIN = 6
+# Hold is repaired to sign-off's own uncertainty. A margin of 6 ps put two hold buffers on each cluster
+# input into a tile, whose setup in flat timing then missed by 15 ps, while flat hold kept 16 ps.
+export HOLD_SLACK_MARGIN = 0
 
 # global route
 # The router keeps 10% of each layer in reserve at the top, against the platform's 25%. The spine's strap
