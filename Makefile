@@ -19,7 +19,7 @@ clean:
 # Both levels from their sources to GDS, the sign-off of the tile and then of the top, and the
 # project's own checks. Each step runs on whatever the steps before it left, and the target fails at
 # the end when any step failed. build/signoff/summary.txt holds each step's verdict and time.
-SIGNOFF_STEPS := tile-layout top-layout signoff-tile signoff-top scan-tile scan-top xcheck checks
+SIGNOFF_STEPS := tile-layout top-layout signoff-tile signoff-top scan-tile scan-top xcheck checks virus-report
 
 signoff:
 	@mkdir -p $(BUILD)/signoff
@@ -74,8 +74,8 @@ ir-maps:
 	    $(IR_MAP_DIR)/ir_top_$$lower.png --tile-def $(IR_MAP_TILE_DEF) --caption "$(IR_MAP_CAPTION)" || exit 1; \
 	done
 
-# Figures of the power virus at both levels, read from the sign-off runs and the project checks. The toggle
-# rates come from make check-toggle-rates, which make signoff does not run.
+# Figures of the power virus at both levels, read from the sign-off runs and the project checks, the
+# last step of make signoff.
 VIRUS_DIR ?= $(BUILD)/virus
 VIRUS_SIGNOFF ?= $(BUILD)/signoff
 VIRUS_CHECKS ?= $(BUILD)/checks

@@ -4,7 +4,8 @@ Gjovik-XBAR design review
 The plan was reviewed against the requirements by reviewers who had no part in
 it, each working concrete cases through it. The table keeps each finding that
 held, its severity, the fix and the test or run that covers it. A second review
-of the plan added R1 to R4.
+of the plan added R1 to R4. C1 to C8 are faults of the layout flow that the
+first full sign-off of both levels found.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +152,69 @@ of the plan added R1 to R4.
      - The core returns the configuration in force with each status sample,
        and idle reads 1 only when that echo equals the registers.
      - Testbench run idle_disable.
+   * - C1
+     - One clock gate for the 80 flit registers of a link stage drives a
+       two-level tree along the tile edge, so the gate is clocked 107 to 143
+       ps before its registers, and the enable from a far tile misses setup
+       by 33.6 ps at 36 ends.
+     - high
+     - Each gate is split into gates of 20 registers placed among them,
+       their tree buffers are removed, and each gate's clock pin is delayed
+       until its registers meet the top's mean.
+     - Record top-closure, sign-off of the top in ``make signoff``.
+   * - C2
+     - The trunk, drops and the top's own tree are balanced on the
+       placement's estimate, and on the routed wires the tiles' clock pins
+       lie up to 47 ps apart and the top's registers up to 80 ps after the
+       tiles', so cross-top paths miss in flat timing.
+     - high
+     - The delay ahead of the top's tree is a drop cell at the root, and the
+       ECO balances the tile pins against each other and the top's mean on
+       the extracted wires. Slew and setup are repaired in up to four ECO
+       rounds.
+     - Record top-closure, project check ``flat-timing``.
+   * - C3
+     - The router's extraction spreads each long segment over many small
+       resistors where sign-off's lumps its coupling at the far end, so the
+       flow read the link segments 25 to 40 ps faster and repaired too
+       little.
+     - high
+     - Routed layouts are extracted in OpenROAD as sign-off extracts them,
+       for the ECO, the own timing and the tile's views.
+     - Record flow-correlation.
+   * - C4
+     - The flow's constraints are those of mode func, which waives hold from
+       the resets into their synchronizers, while mode shift times it, so
+       ``presetn`` missed hold in shift by 9.8 ps.
+     - medium
+     - The flow's constraints keep those hold checks with the ports' minimum
+       delay.
+     - Sign-off of the top, mode shift, and project check ``flat-timing``.
+   * - C5
+     - Link segments that the route takes round a notch pass the slew limit
+       at 75 pins, repaired only on the global route's estimate.
+     - medium
+     - The global route's repair aims at 75% of the limit, and the ECO
+       repairs each pin over it on sign-off's extraction.
+     - Sign-off of the top, check ``electrical``.
+   * - C6
+     - The wires of a notch's 815 pins turn along the spine over the notch
+       wall's corner, and the global route leaves one or two tracks of
+       overflow in a few gcells there and beside the centre line.
+     - medium
+     - The router's reserve is 10%. Detailed routing clears the rest; the
+       overflow stays listed in signoff/pending.
+     - Record top-closure, the global route's congestion report.
+   * - C7
+     - Scan chains stitched in row order before the clock tree step between
+       gated branches 5,646 times, which took 3,441 hold buffers.
+     - medium
+     - Chains are stitched again after the tree, by clock leaf net.
+     - Record tile-scan-order, ``make scan-tile``.
+   * - C8
+     - The tile was fed over the whole length of its M6 supply pins, while
+       the top lands on them only at its M7 straps, so the drop along the
+       pins between crossings was counted by neither level.
+     - low
+     - The tile's sign-off is fed at the crossings.
+     - Record ir-virus, project check ``ir-sum``.

@@ -87,11 +87,10 @@ global_route -start_incremental
 # new nets on estimates, ended worse in full and was taken back.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_placing_again
 
-# The trunk, the drops and the top's own tree were balanced on the placement's estimate. On the
-# extracted wires the tiles' clock pins stood up to 47 ps apart, and the top's registers up to 80 ps
-# after the tiles' registers (pin and view latency). Each tile that is early against the later of the
-# latest tile and the top's mean less the view latency gets buffers ahead of its drop, a step being one
-# buffer's delay there.
+# The trunk and the drops were balanced on the placement's estimate, and on the extracted trunk the
+# tiles' clock pins stood up to 47 ps apart. Each tile that is early against the latest by more than
+# half a step gets buffers ahead of its drop, a step being one buffer's delay there. Aiming the tiles
+# at the top's mean as well put a buffer on half of them and widened their spread in flat timing.
 proc tile_clock_arrival {inst} {
   with_output_to_variable text [list report_arrival -scene slow -digits 3 [sta::db_to_sta_pin [$inst findITerm clk]]]
   if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
@@ -124,7 +123,7 @@ foreach inst $tile_insts {
 }
 set top_mean [mean_clock_arrival core_clk slow]
 set latency [view_latency]
-set latest [expr {max([tcl::mathfunc::max {*}[dict values $arrivals]], $top_mean - $latency)}]
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
 puts [format "eco: top's registers at %.1f ps, view latency %.1f ps, tile pins aimed at %.1f ps" $top_mean $latency $latest]
 set step $::env(ECO_CLOCK_STEP)
 set lag_master [[ord::get_db] findMaster $::env(CLOCK_DROP_DELAY_CELL)]
