@@ -103,3 +103,16 @@ virus-report-bad:
 	  --tile-def $(VIRUS_BAD)/clos_tile.def --top-def $(VIRUS_BAD)/clos_top.def --out $(BUILD)/virus-bad/summary.txt
 	grep "^FAIL virus accepted rate 0.750" $(BUILD)/virus-bad/summary.txt
 	test $$(grep -c "^FAIL" $(BUILD)/virus-bad/summary.txt) -eq 1
+
+# pictures of the routed levels for the documents
+ROUTED_IMAGE = QT_QPA_PLATFORM=offscreen openroad -gui -threads 4 scripts/routed_image.tcl < /dev/null >> $(BUILD)/images-routed.log 2>&1
+
+.PHONY: images-routed
+
+images-routed:
+	mkdir -p doc/images
+	: > $(BUILD)/images-routed.log
+	IMAGE_TILE_LEF=$(TILE)/views/clos_tile.lef IMAGE_DEF=$(BUILD)/clos_top/final.def IMAGE_FILE=doc/images/top_routed.png \
+	  IMAGE_WIDTH=600 $(ROUTED_IMAGE)
+	IMAGE_DEF=$(TILE)/final.def IMAGE_FILE=doc/images/tile_routed.png IMAGE_WIDTH=500 $(ROUTED_IMAGE)
+	ls -l doc/images/top_routed.png doc/images/tile_routed.png
