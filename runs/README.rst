@@ -168,6 +168,56 @@ the stage reached. A dash means the stage does not give the figure.
      - -
      - -
      - 29 of 30 and 20 of 20 caught at each level
+   * - tile-scan-order
+     - d123454
+     - tile
+     - chains stitched after the tree, GDS, sign-off (record figures only fail)
+     - +1.2 (sign-off, func SS)
+     - -
+     - +5.1 (sign-off, func FF)
+     - -
+     - 0
+     - 38,534 cells, 2,782 hold buffers (298 on chains)
+   * - notch-overlap
+     - baa104d
+     - top
+     - placement with five cells in a notch, placement checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - the L abstract refused by both placement checks
+   * - flow-correlation
+     - 8171962
+     - top
+     - the routed top timed on three extractions
+     - +6.7 flow, -33.9 sign-off (gate enables)
+     - -
+     - -
+     - -
+     - -
+     - extraction in OpenROAD equals sign-off's
+   * - ir-virus
+     - 8171962
+     - both
+     - drop maps, the tile fed at the strap crossings
+     - -
+     - -
+     - -
+     - -
+     - -
+     - tile 0.187% / 0.182%, top 1.621% / 1.535% at 1x
+   * - top-closure
+     - 057654b
+     - top
+     - runs from the clock tree to GDS, sign-off's slack and electrical checks
+     - +3.9 (sign-off, func SS)
+     - 0
+     - +7.6 (sign-off)
+     - 4 to 31 at global route, 0 after detailed route
+     - -
+     - flat timing -13.4 ps (func SS)
 
 The landing checks (``make check``) passed on commit 5a5ba32 in 15 minutes
 from a clean clone: sign-off's lock, design, bench, coverage and mutants at

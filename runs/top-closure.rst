@@ -6,8 +6,9 @@ setup at the link stages' gate enables, hold in mode shift at ``presetn``, the
 slew limit at 75 link pins, and flat timing on a cross-top loop, with 36 tracks
 of global-route overflow. This record gives each cause, the fix, and the
 figures of the runs that followed, each from floorplan or clock tree to GDS
-with the tile of d123454 (chains stitched after the tree). The figures of the
-final build are those of record signoff-closure.
+on the views of the routed tile of 42b9aeb (chains stitched after the tree,
+before the fix of c7e12bb). The figures of the final build are those of record
+signoff-closure.
 
 Gate enables of the link stages
 -------------------------------
