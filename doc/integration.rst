@@ -385,12 +385,13 @@ minutes.
 Each corner's model is written in a session of its own, with only that
 corner's cell libraries and, for the top, the tile's model of the same
 corner loaded. With several corners loaded, a fast model takes the slow
-clock-to-output and hides hold. The session extracts the routed wires with
-the kit's extraction rules, writes them as that corner's SPEF and reads them
-back, and propagates the built clock tree, whose insertion delay the models
-then carry. ASAP7 has one set of extraction rules, so the three SPEF files of
-a level hold the same wires. The parasitics that sign-off extracts for itself
-are not copied.
+clock-to-output and hides hold. Each level's routed wires are extracted once,
+in OpenROAD from the final DEF with the kit's extraction rules and the cut
+resistances that sign-off sets, which gives the same file as sign-off's own
+extraction (record flow-correlation). The session reads them and propagates
+the built clock tree, whose insertion delay the models then carry. ASAP7 has
+one set of extraction rules, so the three SPEF files of a level hold the same
+wires.
 
 The models are written from constraints that create the clocks and nothing
 else (``constraints/clos_top.views.sdc`` and ``clos_tile.views.sdc``). A
