@@ -337,15 +337,16 @@ top-route-views).
 Routing
 -------
 
-The router keeps 15% of each layer in reserve at the top, against the
+The router keeps 10% of each layer in reserve at the top, against the
 platform's 25%. With the rail vias on the tracks, the repeaters clear of the
 M5 pairs and no pair beside a notch wall, a reserve of 25% leaves 175 tracks
 of overflow, mostly one track in a gcell of the columns under the M5 pairs
 near the die's centre line, which every link across the die passes. At 15%
-the route leaves 10 to 14 tracks, 4 to 6 of them in the gcells at the notch
-mouths, which the tile's obstruction covers for the most part and which no
-reserve clears. The detailed router finishes without violations from there (record
-top-route).
+the route left 19 to 36 tracks, at 10% 4 to 20, one or two tracks in single
+gcells where the wires of the middle tiles' notch pins turn along the spine
+over the notch wall's corner, and in the strap column beside the centre line.
+The detailed router finishes without violations from there (record
+top-closure).
 
 Power grid
 ----------
