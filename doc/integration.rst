@@ -130,23 +130,24 @@ within the skew below.
      - Value
      - Run, commit
    * - Clock arrival at the registers of both levels, from ``clk``
-     - 391.2 to 440.1 ps, skew 48.9 ps
-     - record signoff-clean, 8171962
+     - 400.7 to 458.7 ps, skew 58.0 ps
+     - record signoff-closure, 057654b
    * - Mean arrival at the top's registers
-     - 424.4 ps
-     - record top-route-views, 8171962
+     - 428.0 ps
+     - record signoff-closure, 057654b
    * - Top's registers against the tiles', on average
-     - 1.8 ps ahead (14.6 ps at the fast corner)
-     - record signoff-clean, 8171962
+     - 17.3 ps ahead (17.7 ps at the fast corner)
+     - record signoff-closure, 057654b
    * - Port skew of the top, as sign-off measures it
-     - 28.4 ps
-     - record signoff-clean, 8171962
-   * - Tile clock pin: load, tree paths inside the tile
-     - 10.9 fF; 142.6 to 176.0 ps, mean 159.3 ps
-     - record top-route-views, 8171962
-   * - Tile: clock skew, port skew
-     - 20.7 ps, 10.7 ps
-     - record signoff-clean, 8171962
+     - 27.3 ps
+     - record signoff-closure, 057654b
+   * - Tile clock pin: insertion inside the tile, mean of the view's tree
+       paths
+     - 157.1 ps
+     - record signoff-closure, 057654b
+   * - Tile: port skew
+     - 11.7 ps
+     - record signoff-closure, 057654b
 
 No record gives a figure for ``apb_clk``. Its insertion delay at each corner
 is in the top's Liberty views (``min_clock_tree_path`` and
@@ -266,8 +267,8 @@ The chip must land its bumps, or its own supply layers above the block, on
 the M9 straps at these places. The drop figures below assume this array, and
 a chip that feeds the block in another way must show its own drop.
 
-Sign-off gives the block 160.0 mW at the typical corner, 103.9 mW of it in
-the eight tiles (record signoff-clean, 8171962).
+Sign-off gives the block 193.9 mW at the typical corner in the power virus's
+window, 130.7 mW of it in the eight tiles (record signoff-closure, 057654b).
 
 Abstracts
 ---------
@@ -415,10 +416,11 @@ The manifest can be checked in the hand-off folder with
 Sign-off status
 ---------------
 
-The block is not signed off. The table gives each check of the last full run,
-``make signoff`` on a clean checkout (record signoff-clean, commit 8171962),
-with the key of its open item in signoff/pending. The tile gave
-``SIGNOFF PASS``, and the top ``SIGNOFF FAIL``.
+Both levels give ``SIGNOFF PASS`` from one clean rebuild, ``make signoff`` at
+commit 057654b (record signoff-closure), and the tile also with ``--release``.
+The block is not signed off as a whole, because flat timing across both levels
+fails. The table gives each check of that run, with the key of its open item
+in signoff/pending.
 
 .. list-table::
    :header-rows: 1
@@ -428,55 +430,46 @@ with the key of its open item in signoff/pending. The tile gave
      - ``clos_tile``
      - ``clos_top``
      - Open item
-   * - Setup, func, SS / TT / FF
+   * - Setup, func, SS
      - 0
-     - +2.7 ps at SS
-     - -33.6 ps (36 ends) / +135.1 / +186.0 ps
-     - ``clos_top:slack:setup/func/SS``
-   * - Hold, func, SS / TT / FF
-     - 0
-     - +3.9 ps at FF
-     - +18.7 / +13.7 / +6.9 ps
+     - +1.2 ps
+     - +4.3 ps
      -
-   * - Hold, shift, SS / TT / FF
+   * - Hold, func, FF; shift, SS
      - 0
+     - +5.1 ps; +19.3 ps
+     - +7.8 ps; +18.0 ps
+     -
+   * - Slew and capacitance
+     - the kit's limits
      - met
-     - -9.8 / -8.9 / -8.3 ps, one end (``presetn``)
-     - ``clos_top:slack:hold/shift/*``
-   * - Slew
-     - the kit's limit
-     - met
-     - 75 / 52 / 44 pins over at SS / TT / FF
-     - ``clos_top:electrical:slew/*``
-   * - Clock skew, port skew
-     - sign-off's bounds
-     - 20.7 ps, 10.7 ps
-     - 48.9 ps, 28.4 ps
+     - met (worst 0.3154 ns against 0.3172 ns)
+     -
+   * - Port skew, SS
+     - 44.4 ps
+     - 11.7 ps
+     - 27.3 ps
      -
    * - Static IR drop, power virus, VDD / VSS
-     - 0.5% tile, 1.8% top
-     - 0.18%
-     - 1.62% / 1.53%
+     - 0.5% tile, 1.9% top
+     - 0.199% / 0.173%
+     - 1.679% / 1.600%
      -
    * - IR drop of both levels at 1.25 times
      - 3%
      -
-     - 2.26% / 2.14%
+     - 2.35% / 2.22%
      -
-   * - DRC
-     - no marker beyond the kit's stock ones
-     - 0
-     - 0
-     -
-   * - LVS
+   * - DRC, LVS, routing
      - clean
      - clean
-     - clean, traced to the tiles' pins
+     - clean
      -
    * - Flat timing of both levels
      - 0
      -
-     - setup -29.1 ps (func SS), hold -16.9 ps (shift SS, ``presetn``)
+     - setup -35.8 ps (func SS, cluster inputs into the tiles' ingress
+       queues), hold +5.1 ps
      - ``flat-timing``
    * - Scan shift, routed netlists
      - every chain intact
@@ -491,19 +484,14 @@ with the key of its open item in signoff/pending. The tile gave
    * - Stored-bit toggle rates under the power virus
      - at most 5% of bits without a toggle
      -
-     - 7.5%, 46.9% and 14.2% (queue entries, egress FIFO slots, link
-       stages)
-     - ``toggle-rates``
-   * - Run record of sign-off
-     - a row in runs/signoff.csv
-     - present
-     - no row yet
-     - ``clos_top:record``
+     - 2.5%, 3.8% and 3.8% (queue entries, egress FIFO slots, link stages)
+     -
+   * - Global-route overflow of the top
+     - none
+     -
+     - 4 tracks, cleared by detailed routing
+     - ``top-overflow``
 
-The setup misses are the enables of the link stages' flit gates, whose clock
-pins are clocked about 130 ps before the registers that they gate. The shift
-hold miss is ``presetn`` into the first stage of its synchronizer, which mode
-shift times as a synchronous input. The slew misses are link pins whose last
-segment is routed round a notch. All three lie inside the block and leave the
-budgets above unchanged. The toggle rates were measured outside ``make
-signoff``, on the activity of record ir-workload.
+The flat timing miss lies inside the block: the port budgets above hold in the
+top's sign-off, which times the tiles through their views. A chip that times
+the block flat must allow for it until it is closed.

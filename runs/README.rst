@@ -218,8 +218,18 @@ the stage reached. A dash means the stage does not give the figure.
      - 4 to 31 at global route, 0 after detailed route
      - -
      - flat timing -13.4 ps (func SS)
+   * - signoff-closure
+     - 057654b
+     - both
+     - ``make signoff`` from a clean checkout, ``--record``, then ``--release``
+     - tile +1.2, top +4.3 (sign-off, func SS); flat -35.8
+     - flat -4.14
+     - tile +5.1, top +7.8 (FF)
+     - 4 at global route (top), 0 after detailed route
+     - 0 at both levels
+     - 38,534 tile, 47,331 top own; 355,603 in all
 
-The landing checks (``make check``) passed on commit 5a5ba32 in 15 minutes
+The landing checks (``make check``) passed on commit 057654b in 17 minutes
 from a clean clone: sign-off's lock, design, bench, coverage and mutants at
 both levels, the tile through placement, its equivalence, the floorplan check
 and its bad cases, the tile's placed views and the early sign-off of both
