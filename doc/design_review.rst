@@ -169,10 +169,11 @@ first full sign-off of both levels found.
        tiles', so cross-top paths miss in flat timing.
      - high
      - The delay ahead of the top's tree is a drop cell at the root, and the
-       ECO balances the tile pins against each other and the top's mean on
-       the extracted wires. Slew and setup are repaired in up to four ECO
-       rounds.
-     - Record top-closure, project check ``flat-timing``.
+       ECO balances the tile pins against each other on the extracted wires.
+       Slew and setup are repaired in up to four ECO rounds. Flat timing
+       still misses on the cluster inputs into the tiles (signoff/pending).
+     - Records top-closure and signoff-closure, project check
+       ``flat-timing``.
    * - C3
      - The router's extraction spreads each long segment over many small
        resistors where sign-off's lumps its coupling at the far end, so the
