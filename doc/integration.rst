@@ -417,7 +417,7 @@ Sign-off status
 ---------------
 
 Both levels give ``SIGNOFF PASS`` from one clean rebuild, ``make signoff`` at
-commit 057654b (record signoff-closure), and the tile also with ``--release``.
+commit 057654b (record signoff-closure), and again with ``--release``.
 The block is not signed off as a whole, because flat timing across both levels
 fails. The table gives each check of that run, with the key of its open item
 in signoff/pending.
