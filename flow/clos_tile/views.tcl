@@ -22,3 +22,17 @@ if {$::env(VIEW_SOURCE) eq "routed"} {
 }
 
 write_timing_model -library_name clos_tile_$::env(VIEW_CORNER) -cell_name clos_tile $::env(VIEW_LIB)
+
+# The mean clock latency of the registers at a range of edges at the clock pin, which the top balances
+# its own registers against. The placed tile's clock is ideal, so its latency is zero.
+set pins [all_registers -rise_clock core_clk -clock_pins]
+set handle [open [file rootname $::env(VIEW_LIB)].latency w]
+foreach slew {0 10 20 30 40 50 60 80 100} {
+  set_input_transition $slew [get_ports clk]
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+  }
+  puts $handle [format "%d %.2f" $slew [expr {$sum / [llength $pins]}]]
+}
+close $handle

@@ -9,29 +9,8 @@ set ::tolerance $::env(CLOCK_BALANCE_TOLERANCE)
 set ::delay_cell $::env(CLOCK_DROP_DELAY_CELL)
 set ::delay_master [[ord::get_db] findMaster $::delay_cell]
 
-# Insertion delay of the tile's clock pin in its view: the mean of the early and late tree paths
-# (min_clock_tree_path and max_clock_tree_path) of a rising edge at the table's sharpest slew, since the
-# drops switch the small pin within the first entries.
-proc view_latency {lib} {
-  set handle [open $lib]
-  set text [read $handle]
-  close $handle
-  set at [string first {pin("clk")} $text]
-  if {$at < 0} {
-    set at [string first {pin (clk)} $text]
-  }
-  set sum 0.0
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set start [string first "timing_type : $type" $text $at]
-    if {$start < 0} {
-      return 0.0
-    }
-    set start [string first cell_rise $text $start]
-    regexp {values\s*\(\s*"\s*([-0-9.eE]+)} [string range $text $start [expr {$start + 200}]] -> value
-    set sum [expr {$sum + $value}]
-  }
-  return [expr {$sum / 2}]
-}
+# the tile's register latency at the edge that its clock pin sees (tile_latency)
+source [file join [file dirname [info script]] clock_align.tcl]
 
 # latency of a clock pin at the slow corner, midway between early and late
 proc pin_arrival {pin} {
@@ -91,17 +70,15 @@ proc delay_pins {pins name {cell ""} {place ""}} {
   return $buffer
 }
 
-set latency [view_latency [lsearch -inline $::env(SLOW_LIB_FILES) *clos_tile*]]
-puts [format "clock balance: tile view latency %.1f ps at the slow corner" $latency]
-
-proc clock_table {latency file} {
+proc clock_table {file} {
   set mean [mean_clock_arrival core_clk slow]
   set out [open $file w]
-  puts $out "tile pin_ps view_ps tile_registers_ps top_mean_ps offset_ps"
+  puts $out "tile pin_ps latency_ps tile_registers_ps top_mean_ps offset_ps"
   set offsets {}
   dict for {tile inst} [tiles] {
     set pin [sta::db_to_sta_pin [$inst findITerm clk]]
     set arrival [pin_arrival $pin]
+    set latency [tile_latency [get_property $pin slew_max_rise]]
     set offset [expr {$arrival + $latency - $mean}]
     dict set offsets $tile $offset
     puts $out [format "%d %.1f %.1f %.1f %.1f %.1f" $tile $arrival $latency [expr {$arrival + $latency}] $mean $offset]
@@ -178,7 +155,7 @@ source [file join [file dirname [info script]] gate_trees.tcl]
 # buffers in series at the root, each step measured. These are drop cells, since a small buffer on the
 # top's whole tree, placed at one of its loads, once added 127 ps in one step, and each tile then took
 # five buffers to catch up.
-set offsets [clock_table $latency $::env(RESULTS_DIR)/clock_before.txt]
+set offsets [clock_table $::env(RESULTS_DIR)/clock_before.txt]
 set latest [tcl::mathfunc::max {*}[dict values $offsets]]
 set step 0
 while {$latest > $::tolerance && $step < 40} {
@@ -191,7 +168,7 @@ while {$latest > $::tolerance && $step < 40} {
   [[$buffer findITerm Y] getNet] setDoNotTouch true
   $buffer setDoNotTouch true
   estimate_parasitics -placement
-  set offsets [clock_table $latency $::env(RESULTS_DIR)/clock_before.txt]
+  set offsets [clock_table $::env(RESULTS_DIR)/clock_before.txt]
   set latest [tcl::mathfunc::max {*}[dict values $offsets]]
 }
 puts "clock balance: $step buffers ahead of the top's tree"
@@ -213,7 +190,7 @@ dict for {tile offset} $offsets {
 }
 estimate_parasitics -placement
 set first $offsets
-set offsets [clock_table $latency $::env(RESULTS_DIR)/clock_before.txt]
+set offsets [clock_table $::env(RESULTS_DIR)/clock_before.txt]
 for {set round 0} {$round < 3} {incr round} {
   set changed 0
   dict for {tile offset} $offsets {
@@ -228,7 +205,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {!$changed} break
   estimate_parasitics -placement
   set first $offsets
-  set offsets [clock_table $latency $::env(RESULTS_DIR)/clock_before.txt]
+  set offsets [clock_table $::env(RESULTS_DIR)/clock_before.txt]
 }
 file rename -force $::env(RESULTS_DIR)/clock_before.txt $::env(RESULTS_DIR)/clock_balance.txt
 puts "clock balance: tile pins against the top's registers, slow corner"
@@ -247,5 +224,5 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-clock_table $latency $::env(RESULTS_DIR)/clock_repaired.txt
+clock_table $::env(RESULTS_DIR)/clock_repaired.txt
 puts [exec cat $::env(RESULTS_DIR)/clock_repaired.txt]

@@ -4,6 +4,8 @@ set block [ord::get_db_block]
 write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
 source [file join [file dirname [info script]] .. cut_resistance.tcl]
 source [file join [file dirname [info script]] slew_repair.tcl]
+source [file join [file dirname [info script]] clock_align.tcl]
+source [file join [file dirname [info script]] hold_trim.tcl]
 
 # The wires are extracted as sign-off extracts them (flow/extract.tcl), in OpenROAD from the DEF, since
 # the router's own extraction reads the long link segments 25 to 40 ps faster (record
@@ -88,79 +90,22 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_placing_again
 
 # The trunk and the drops were balanced on the placement's estimate, and on the extracted trunk the
-# tiles' clock pins stood up to 47 ps apart. Each tile that is early against the latest by more than
-# half a step gets buffers ahead of its drop, a step being one buffer's delay there. Aiming the tiles
-# at the top's mean as well put a buffer on half of them and widened their spread in flat timing.
-proc tile_clock_arrival {inst} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 3 [sta::db_to_sta_pin [$inst findITerm clk]]]
-  if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-    error "eco: no arrival of core_clk at [$inst getName]/clk"
-  }
-  return [expr {($early + $late) / 2}]
-}
-
-# insertion of the tile's view at the slow corner, the mean of its early and late tree paths
-proc view_latency {} {
-  set handle [open [lsearch -inline $::env(SLOW_LIB_FILES) *clos_tile*]]
-  set text [read $handle]
-  close $handle
-  set at [string first {pin("clk")} $text]
-  set sum 0.0
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set start [string first cell_rise $text [string first "timing_type : $type" $text $at]]
-    if {![regexp {values\s*\(\s*"\s*([-0-9.eE]+)} [string range $text $start [expr {$start + 200}]] -> value]} {
-      error "eco: no $type in the tile's slow view"
-    }
-    set sum [expr {$sum + $value}]
-  }
-  return [expr {$sum / 2}]
-}
-set tile_insts [lsearch -all -inline -exact -index 1 [lmap inst [$block getInsts] { list $inst [[$inst getMaster] getName] }] clos_tile]
-set tile_insts [lmap pair $tile_insts { lindex $pair 0 }]
-set arrivals [dict create]
-foreach inst $tile_insts {
-  dict set arrivals $inst [tile_clock_arrival $inst]
-}
-set top_mean [mean_clock_arrival core_clk slow]
-set latency [view_latency]
-set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-puts [format "eco: top's registers at %.1f ps, view latency %.1f ps, tile pins aimed at %.1f ps" $top_mean $latency $latest]
-set step $::env(ECO_CLOCK_STEP)
-set lag_master [[ord::get_db] findMaster $::env(CLOCK_DROP_DELAY_CELL)]
-set lags 0
-dict for {inst arrival} $arrivals {
-  set count [expr {int(floor(($latest - $arrival) / $step + 0.5))}]
-  puts [format "eco: %s clock pin %.1f ps, latest %.1f ps, %d buffers" [$inst getName] $arrival $latest $count]
-  set drop [[[$inst findITerm clk] getNet] getFirstOutput]
-  set drop [$drop getInst]
-  set held [$drop isDoNotTouch]
-  $drop setDoNotTouch false
-  for {set index 0} {$index < $count} {incr index} {
-    set input [$drop findITerm A]
-    set net [$input getNet]
-    set net_held [$net isDoNotTouch]
-    $net setDoNotTouch false
-    set buffer [odb::dbInst_create $block $lag_master "clk_eco_lag_[incr lags]"]
-    set output [odb::dbNet_create $block "clk_eco_lag_${lags}_net"]
-    $output setSigType CLOCK
-    $input disconnect
-    $input connect $output
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $net setDoNotTouch $net_held
-    lassign [$drop getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    $output setDoNotTouch true
-    $buffer setDoNotTouch true
-  }
-  $drop setDoNotTouch $held
-}
+# tiles' clock pins stood up to 47 ps apart, with the top's registers 17 ps ahead of the tiles' on
+# average. The tiles and the top's tree are brought to one mean arrival, and the hold buffers that the
+# new arrivals leave idle are taken out. The port delays follow the new mean.
+align_clocks 1 $::env(ECO_ALIGN_TOLERANCE)
+read_sdc $::env(TOP_FLOW_SDC)
 global_connect
 
 stronger_drivers 3 {}
 split_segments 1 {} eco
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 6
+
+# Where clock buffers were added, hold waits for the next round's extraction: on their unextracted nets
+# the tiles behind them read late, and the repair put hold buffers and delay cells on the cluster inputs
+# that the extracted clock did not need.
+if {$::align_added == 0} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 6
+}
 detailed_placement
 check_placement
 route_changed
@@ -170,15 +115,23 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 puts "eco: [llength [slew_violators]] pins over the slew limit"
 
-# A rerouted segment can detour anew, and the first round's repairs meet on estimates for the wires
-# that they add. Up to three more rounds repair slew and setup again on each new extraction.
-for {set round 2} {$round <= 4 && ([llength [slew_violators]] > 0 || [sta::worst_slack_cmd max] < 0)} {incr round} {
+# A rerouted segment can detour anew, and the first round's repairs and clock buffers meet on estimates
+# for the wires that they add. Up to three more rounds align the clocks and repair slew, setup and hold
+# again on each new extraction.
+proc more_rounds {} {
+  align_clocks 0 $::env(ECO_ALIGN_TOLERANCE) 0
+  return [expr {$::align_changes > 0 || [llength [slew_violators]] > 0 || [sta::worst_slack_cmd max] < 0
+    || [sta::worst_slack_cmd min] < 0}]
+}
+for {set round 2} {$round <= 4 && [more_rounds]} {incr round} {
   note_layout
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_placing_again
+  align_clocks 0 $::env(ECO_ALIGN_TOLERANCE)
+  read_sdc $::env(TOP_FLOW_SDC)
   stronger_drivers 2 {}
   split_segments 1 {} eco_$round
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 1
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 6
   detailed_placement
   check_placement
   route_changed
@@ -188,3 +141,18 @@ for {set round 2} {$round <= 4 && ([llength [slew_violators]] > 0 || [sta::worst
   report_worst_slack -min -digits 1
   puts "eco: [llength [slew_violators]] pins over the slew limit"
 }
+
+# Last, on the final extraction and with no hold repair after it, the hold cells that the repairs left
+# beyond the margin give their delay back to setup.
+note_layout
+global_route -start_incremental
+if {[trim_hold_buffers $::env(ECO_TRIM_MARGIN) $::env(ECO_TRIM_WINDOW)] > 0} {
+  detailed_placement
+  check_placement
+}
+route_changed
+read_extraction 5_2_route_eco
+puts "eco: after the hold trim"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+puts "eco: [llength [slew_violators]] pins over the slew limit"

@@ -43,6 +43,14 @@ export GND_NETS_VOLTAGES =
 # the extraction is the one that sign-off reads.
 export POST_DETAIL_ROUTE_TCL = $(here)eco.tcl
 export EXTRACT_EXE ?= openroad
-export ECO_SETUP_MARGIN = 5
+# The tile's views carry no derate, so flat timing reads a path through a tile up to 25 ps worse than
+# the top's own timing on the views (the availability loop from tile 7 into tile 0 by 20 ps).
+export ECO_SETUP_MARGIN = 25
 export ECO_HOLD_MARGIN = 0
-export ECO_CLOCK_STEP = 25
+
+# The tiles and the top's tree are aligned as closely as the cells of their clock buffers allow, and one
+# that is more than 8 ps early gets a buffer. Hold cells on paths within 80 ps of setup give their delay
+# back where 3 ps of hold stay.
+export ECO_ALIGN_TOLERANCE = 8
+export ECO_TRIM_MARGIN = 3
+export ECO_TRIM_WINDOW = 80
