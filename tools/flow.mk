@@ -158,7 +158,7 @@ VIEWS_INPUT_placed := $(TILE)/placed.def
 VIEWS_INPUT_routed := $(TILE)/final.def
 VIEWS_INPUT := $(VIEWS_INPUT_$(VIEWS_SOURCE))
 
-views-tile: $(VIEWS)/clos_tile.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/clos_tile_$(corner).lib)
+views-tile: $(VIEWS)/clos_tile.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/clos_tile_$(corner).lib) $(VIEWS)/clos_tile_slow.latency
 
 $(TILE)/views.stamp: FORCE
 	$(call stamp,$(LAYPNR) -version; $(EXTRACT_EXE) -version; echo $(VIEWS_SOURCE),flow/clos_tile/abstract.tcl flow/clos_tile/views.tcl \
@@ -184,6 +184,10 @@ $(VIEWS)/clos_tile_%.lib: $(VIEWS_INPUT) $(VIEWS_SPEF) $(TILE)/views.stamp
 	mkdir -p $(@D)
 	VIEW_CORNER=$* VIEW_SOURCE=$(VIEWS_SOURCE) VIEW_ODB=$(VIEWS_ODB) VIEW_SPEF=$(VIEWS_SPEF) VIEW_SDC=constraints/clos_tile.views.sdc VIEW_LIB=$@ \
 	  $(LAYPNR) -threads 4 -exit flow/clos_tile/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
+
+# the registers' mean clock latency, written with each corner's model
+$(VIEWS)/clos_tile_%.latency: $(VIEWS)/clos_tile_%.lib
+	test -f $@
 
 # the tile from its placement to routing, a database for each stage
 ROUTE_WORK := $(abspath $(TILE))/route

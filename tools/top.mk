@@ -4,6 +4,7 @@ TOP_SDC ?= $(TOP_WORK)/clos_top.sdc
 TILE_VIEWS := $(abspath $(TILE))/views
 TILE_LEF ?= $(TILE_VIEWS)/clos_tile.lef
 TILE_LIB ?= $(TILE_VIEWS)/clos_tile_slow.lib
+TILE_LATENCY ?= $(TILE_VIEWS)/clos_tile_slow.latency
 SPINE_HEIGHT ?= 151.2
 TOP_VARIANT ?= spine_$(SPINE_HEIGHT)
 TOP_THREADS ?= 4
@@ -29,7 +30,7 @@ $(TOP_WORK)/clos_top.sdc: constraints/clos_top.func.sdc
 
 # the tile's views are only made when missing, so that the top never rebuilds the tile on its own
 tile-views:
-	test -f $(TILE_LEF) -a -f $(TILE_LIB) || $(MAKE) --no-print-directory views-tile
+	test -f $(TILE_LEF) -a -f $(TILE_LIB) -a -f $(TILE_LATENCY) || $(MAKE) --no-print-directory views-tile
 
 floorplan-top: $(TOP_NETLIST) $(TOP_WORK)/clos_top.sdc tile-views
 	$(TOP_FLOW) synth
@@ -164,7 +165,7 @@ TOP_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/clos_top/route.mk) WORK_HOME=$(TOP_ROUTE_WORK) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) SPINE_HEIGHT=$(SPINE_HEIGHT) DONT_USE_CELLS="$(DONT_USE)" \
   TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) TOP_FLOW_SDC=$(abspath $(TOP_FLOW_SDC)) \
-  TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) TILE_FAST_LIB=$(TILE_FAST_LIB) TILE_GDS=$(TILE_GDS) \
+  TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) TILE_FAST_LIB=$(TILE_FAST_LIB) TILE_LATENCY=$(TILE_LATENCY) TILE_GDS=$(TILE_GDS) \
   CTS_ARGS="$(TOP_CTS_ARGS)" TOP_REPAIR_TCL=$(abspath tools/top_repair.tcl)
 
 TOP_CTS_SETTINGS := CORNERS SLOW_LIB_FILES FAST_LIB_FILES CTS_ARGS MIN_CLK_ROUTING_LAYER SKIP_CTS_REPAIR_TIMING \
@@ -174,7 +175,7 @@ TOP_GRT_SETTINGS := CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_
   SKIP_INCREMENTAL_REPAIR HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL \
   ROUTE_LAYER_ADJUSTMENT
 TOP_DRT_SETTINGS := DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION OR_SEED PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL \
-  ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_STEP CLOCK_DROP_DELAY_CELL EXTRACT_EXE
+  ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ALIGN_TOLERANCE ECO_TRIM_MARGIN ECO_TRIM_WINDOW EXTRACT_EXE
 TOP_FINAL_SETTINGS := FILL_CELLS ADDITIONAL_GDS PWR_NETS_VOLTAGES GND_NETS_VOLTAGES
 
 # $(1) stage, $(2) its settings, $(3) its files
@@ -184,10 +185,10 @@ $(TOP_WORK)/$(1).stamp: FORCE
 endef
 
 $(eval $(call top_stamp,cts,$(TOP_CTS_SETTINGS),flow/clos_top/clock_nets.tcl flow/clos_top/clock_gates.tcl flow/clos_top/clock_balance.tcl flow/clos_top/gate_trees.tcl tools/top_repair.tcl \
-  $(TOP_FLOW_SDC) $(SDC_TOP) $(TILE_LIB) $(TILE_FAST_LIB)))
+  $(TOP_FLOW_SDC) $(SDC_TOP) $(TILE_LIB) $(TILE_FAST_LIB) $(TILE_LATENCY)))
 $(eval $(call top_stamp,grt,$(TOP_GRT_SETTINGS),flow/clos_top/fastroute.tcl flow/clos_top/grt_repair.tcl flow/clos_top/slew_repair.tcl))
-$(eval $(call top_stamp,drt,$(TOP_DRT_SETTINGS),flow/clos_top/eco.tcl flow/clos_top/slew_repair.tcl flow/cut_resistance.tcl \
-  flow/extract.tcl))
+$(eval $(call top_stamp,drt,$(TOP_DRT_SETTINGS),flow/clos_top/eco.tcl flow/clos_top/slew_repair.tcl flow/clos_top/clock_align.tcl \
+  flow/clos_top/hold_trim.tcl flow/cut_resistance.tcl flow/extract.tcl $(TILE_LATENCY)))
 $(eval $(call top_stamp,final,$(TOP_FINAL_SETTINGS),$(TILE_GDS)))
 
 .PHONY: cts-top route-top gds-top signoff-top
