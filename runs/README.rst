@@ -188,6 +188,16 @@ the stage reached. A dash means the stage does not give the figure.
      - -
      - -
      - the L abstract refused by both placement checks
+   * - notch-platform
+     - 3d0e3fd
+     - top
+     - placement with five cells in a notch, placement and macro checks with a platform LEF
+     - -
+     - -
+     - -
+     - -
+     - -
+     - the layer is read, the padding and macro overlap items keep the bounding box
    * - flow-correlation
      - 8171962
      - top
