@@ -4,8 +4,8 @@ Gjovik-XBAR design review
 The plan was reviewed against the requirements by reviewers who had no part in
 it, each working concrete cases through it. The table keeps each finding that
 held, its severity, the fix and the test or run that covers it. A second review
-of the plan added R1 to R4. C1 to C8 are faults of the layout flow that the
-first full sign-off of both levels found.
+of the plan added R1 to R4. C1 to C9 are faults of the layout flow that the
+full sign-off runs of both levels found.
 
 .. list-table::
    :header-rows: 1
@@ -168,11 +168,12 @@ first full sign-off of both levels found.
        lie up to 47 ps apart and the top's registers up to 80 ps after the
        tiles', so cross-top paths miss in flat timing.
      - high
-     - The delay ahead of the top's tree is a drop cell at the root, and the
-       ECO balances the tile pins against each other on the extracted wires.
-       Slew and setup are repaired in up to four ECO rounds. Flat timing
-       still misses on the cluster inputs into the tiles (signoff/pending).
-     - Records top-closure and signoff-closure, project check
+     - The delay ahead of the top's tree is a drop cell at the root. The ECO
+       aligns the tiles and the top's tree to one mean arrival on the
+       extracted wires by the cells of their clock buffers, and repairs slew
+       and setup, with a margin for the derates that the tile's views leave
+       out, in up to four rounds.
+     - Records top-closure, signoff-closure and flat-alignment, project check
        ``flat-timing``.
    * - C3
      - The router's extraction spreads each long segment over many small
@@ -219,3 +220,15 @@ first full sign-off of both levels found.
      - low
      - The tile's sign-off is fed at the crossings.
      - Record ir-virus, project check ``ir-sum``.
+   * - C9
+     - The balance took a tile's register latency as the midpoint of its
+       view's tree paths at a sharp edge, 4 to 6 ps short of the mean at a
+       drop's edge, and the top's registers were clocked 17.3 ps ahead of the
+       tiles'. The hold repair at the cluster inputs then put two cells (74 ps
+       at the slow corner) where the extracted clock left 13 to 29 ps of hold
+       to spare, and flat timing missed setup by 35.8 ps.
+     - high
+     - The views give the registers' mean latency for each edge at the clock
+       pin. After the last hold repair the ECO trims the hold cells on paths
+       near their setup limit where 3 ps of hold stay.
+     - Record flat-alignment, project check ``flat-timing``.

@@ -312,17 +312,21 @@ every link starts or ends at a tile.
      - strap crossing at the notch mouth
      - the tile's clock pin
 
-After the tree, ``clock_balance.tcl`` compares each tile's clock pin, plus the
-view's insertion delay, with the mean arrival at the top's registers at the
-slow corner. The view's insertion delay is the mean of its early and late
-tree paths (``min_clock_tree_path`` and ``max_clock_tree_path``) at the
-sharpest slew of the table: 159.3 ps for the routed tile. Where a tile is
-later than the mean by over 10 ps (``CLOCK_BALANCE_TOLERANCE``), the root's
-loads other than the trunk get BUFx4 cells in series until the latest tile is
-within it. Each tile that is then earlier by over 10 ps gets BUFx4 cells ahead
-of its drop, counted from the delay of the first one. The tree builder ignores
-latencies set on pins, so the balance is made in cells. The table of each run
-is written to ``clock_balance.txt`` and, after the repair,
+After the tree, ``clock_balance.tcl`` compares the mean clock arrival at each
+tile's registers with the mean arrival at the top's registers, at the slow
+corner. A tile's registers are reached at its clock pin plus their mean
+latency, which the tile's views give for a range of edges at the pin
+(``clos_tile_slow.latency``, written with the Liberty model): 158.7 ps for a
+sharp edge and about 163 ps at the 24 to 33 ps edge of a drop, for the routed
+tile of 057654b. The midpoint of the view's earliest and latest tree paths
+(``min_clock_tree_path`` and ``max_clock_tree_path`` at the sharpest slew),
+which the balance took before, reads 157.1 ps. Where a tile is later than the
+mean by over 10 ps (``CLOCK_BALANCE_TOLERANCE``), the root's loads other than
+the trunk get a BUFx24 in series until the latest tile is within it. Each
+tile that is then earlier by over 10 ps gets BUFx4 cells ahead of its drop,
+counted from the delay of the first one. The tree builder ignores latencies
+set on pins, so the balance is made in cells. The table of each run is
+written to ``clock_balance.txt`` and, after the repair,
 ``clock_repaired.txt`` in the results folder.
 
 The balance is made on the placement's estimate of the wires. The first
@@ -333,6 +337,17 @@ once extracted (record top-route). With the buffered trunk the pins of the
 routed and extracted top stand within 10 ps of one another, and the tiles'
 registers 2 to 11 ps ahead of the top's mean at the slow corner (record
 top-route-views).
+
+The ECO aligns the clock again on the extracted wires
+(``flow/clos_top/clock_align.tcl``). The eight tiles and the top's own tree
+each have one clock buffer at their head, the buffer ahead of a drop or one
+between the root and the top's tree. The arrival behind each is measured with
+each of twelve buffer cells, and the cells are chosen for the target that
+leaves the largest miss smallest. A unit without such a buffer that is more
+than 8 ps early gets one, and is tuned in the next round. In record
+flat-alignment the tiles' registers ended at 444.5 to 451.8 ps and the top's
+at 455.6 ps, where the release build had the top's 17.3 ps ahead of the
+tiles' on average.
 
 Routing
 -------
