@@ -119,9 +119,9 @@ Clocks
 
 ``clk`` drives a root buffer in the middle of the spine, a tree for the top's
 own registers and a buffered trunk to the clock pin of each tile, which the
-tile's own tree takes on. Each tile's clock pin is balanced against the mean
-arrival at the top's registers, so the registers of both levels are clocked
-within the skew below.
+tile's own tree takes on. The tiles' registers and the top's are balanced to
+one mean arrival, so the registers of both levels are clocked within the skew
+below.
 
 .. list-table:: Insertion delay and skew at the slow corner
    :header-rows: 1
@@ -130,21 +130,21 @@ within the skew below.
      - Value
      - Run, commit
    * - Clock arrival at the registers of both levels, from ``clk``
-     - 400.7 to 458.7 ps, skew 58.0 ps
-     - record signoff-closure, 057654b
+     - 428.8 to 476.8 ps, skew 48.0 ps
+     - record flat-alignment, 2b1eb67
    * - Mean arrival at the top's registers
-     - 428.0 ps
-     - record signoff-closure, 057654b
+     - 455.6 ps
+     - record flat-alignment, 2b1eb67
    * - Top's registers against the tiles', on average
-     - 17.3 ps ahead (17.7 ps at the fast corner)
-     - record signoff-closure, 057654b
+     - 8.0 ps after (6.9 ps ahead at the fast corner)
+     - record flat-alignment, 2b1eb67
    * - Port skew of the top, as sign-off measures it
-     - 27.3 ps
-     - record signoff-closure, 057654b
-   * - Tile clock pin: insertion inside the tile, mean of the view's tree
-       paths
-     - 157.1 ps
-     - record signoff-closure, 057654b
+     - 26.7 ps
+     - record flat-alignment, 2b1eb67
+   * - Tile clock pin: mean latency of the tile's registers behind it, at a
+       sharp edge and at a drop's edge
+     - 158.7 ps and about 163 ps
+     - record flat-alignment, 2b1eb67
    * - Tile: port skew
      - 11.7 ps
      - record signoff-closure, 057654b

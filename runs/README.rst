@@ -238,6 +238,26 @@ the stage reached. A dash means the stage does not give the figure.
      - 4 at global route (top), 0 after detailed route
      - 0 at both levels
      - 38,534 tile, 47,331 top own; 355,603 in all
+   * - flat-alignment
+     - a2c7d97
+     - top
+     - ECO with clock alignment and hold trim, on the release build's tile, flat timing on the ECO's extraction
+     - flat -35.8 -> +7.1 over four runs
+     - flat -4.14 -> 0
+     - flat +0.7 (FF)
+     - 3 at global route, 0 after detailed route
+     - -
+     - 3,863 hold cells in the top (5,364 before)
+   * - flat-alignment
+     - 2b1eb67
+     - both
+     - ``make signoff`` from a clean checkout, ``--record`` (second run in the same build after a memory kill)
+     - tile +1.2, top +21.0 (sign-off, func SS); flat +7.1
+     - 0
+     - tile +5.1, top +3.5 (FF); flat +0.7
+     - 3 at global route (top), 0 after detailed route
+     - 0 at both levels
+     - 38,534 tile, 45,813 top own; 354,085 in all
 
 The landing checks (``make check``) passed on commit 057654b in 17 minutes
 from a clean clone: sign-off's lock, design, bench, coverage and mutants at

@@ -159,9 +159,78 @@ inputs came out at +11.4 ps (``cl_flit``) and +20.8 ps (``cl_valid``).
 The top's tree cannot come closer: its wait buffer gives 455 ps with the
 fastest of the twelve cells, and the tiles reach 451 ps at most with theirs.
 
+Sign-off
+--------
+
+``make signoff`` then ran from a clean checkout of 2b1eb67. Its first top
+sign-off was killed by the kernel for memory (the sign-off driver held 40 GB
+at six jobs), so ``make signoff`` ran again in the same build with
+``SIGNOFF_JOBS=3``, which redid the top's layout from its floorplan with the
+same figures, and both sign-offs (``--record``, 173 minutes in all). Every
+step passed::
+
+  tile-layout PASS 3 s
+  top-layout PASS 712 s
+  signoff-tile PASS 2569 s
+  signoff-top PASS 6010 s
+  scan-tile PASS 2 s
+  scan-top PASS 2 s
+  xcheck PASS 2 s
+  checks PASS 1052 s
+  virus-report PASS 9 s
+
+.. list-table:: Before (record signoff-closure, 057654b) and after (2b1eb67)
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Top, setup, func SS (sign-off)
+     - +4.3 ps
+     - +21.0 ps
+   * - Top, hold, func FF (sign-off)
+     - +7.8 ps
+     - +3.5 ps
+   * - Top, IR drop VDD and VSS at 1x
+     - 1.679% and 1.600%
+     - 1.671% and 1.586%
+   * - Top, power in the virus window
+     - 193.9 mW
+     - 193.9 mW
+   * - Top, placed cells of its own
+     - 47,331
+     - 45,813
+   * - Flat timing, setup func SS
+     - -35.8 ps (TNS -4.14 ns)
+     - +7.1 ps
+   * - Flat timing, hold func FF
+     - +5.1 ps
+     - +0.7 ps
+   * - Top's registers against the tiles', slow corner
+     - 17.3 ps ahead
+     - 8.0 ps after
+   * - Clock skew over all 63,402 registers, slow corner
+     - 58.0 ps
+     - 48.0 ps
+   * - IR sum of both levels at 1.25x, VDD and VSS
+     - 2.35% and 2.22%
+     - 2.34% and 2.20%
+   * - Cells of both levels
+     - 355,603
+     - 354,085
+   * - Global-route overflow of the top
+     - 4 tracks
+     - 3 tracks
+
+The tile is unchanged (SIGNOFF PASS, setup +1.2 ps, hold +5.1 ps, IR drop
+0.199% and 0.173%). Scan shift, the four-state reset check, the SLVT share
+(16.4%), the sizes and the toggle rates pass.
+
 Left open
 ---------
 
 Flat hold at the fast corner keeps 0.7 ps on a cluster input into tile 2, the
 trim's margin of 3 ps less the derates of the tile's own paths. The top's
-registers stand about 6 ps after the tiles' mean.
+registers stand 8.0 ps after the tiles' at the slow corner and 6.9 ps ahead at
+the fast one. The global route of the top still leaves 3 tracks of overflow,
+which detailed routing clears (signoff/pending).

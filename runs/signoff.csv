@@ -41,16 +41,16 @@ clos_top,bench_uniform_throughput,0.706
 clos_top,bench_virus_accept_rate,0.8
 clos_top,bench_workload_end_ns,1537.1
 clos_top,bench_workload_start_ns,205.1
-clos_top,cell_area_um2,7720.49
+clos_top,cell_area_um2,7631.94
 clos_top,core_area_um2,175465
 clos_top,die_area_um2,177313
 clos_top,excepted_endpoints,536
 clos_top,exceptions,16
-clos_top,hold_slack_ns,0.007757
+clos_top,hold_slack_ns,0.003534
 clos_top,max_delays_ns,0.888
 clos_top,period_ns,0.888
-clos_top,power_mw,193.918
-clos_top,setup_slack_ns,0.00431
+clos_top,power_mw,193.854
+clos_top,setup_slack_ns,0.021049
 clos_top,synth_cells,12260
 clos_top,timed_endpoints,56812
-clos_top,wire_length_um,3.0722e+06
+clos_top,wire_length_um,3.07253e+06
