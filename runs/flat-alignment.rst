@@ -60,8 +60,9 @@ took a tile's register latency as the midpoint of its view's earliest and
 latest tree paths at the sharpest edge, 157.1 ps, while the mean latency of
 the tile's 7,221 registers is 158.7 ps for a sharp edge and 162 to 164 ps at
 the 24 to 33 ps edge that a drop gives. The ECO then delayed each tile to the
-latest one in whole BUFx4 steps (25 to 30 ps), which put tiles 3 and 7 some
-10 ps after the others and left the top's registers where they were.
+latest one in whole BUFx4 steps (25 to 30 ps), which left the tiles 11 ps
+apart (tiles 0 and 4 earliest, 3 and 7 latest) and the top's registers where
+they were.
 
 The port delays count from the mean arrival of the registers. At the top that
 is the top's own registers, in flat timing all 63,402, of which nine in ten
@@ -69,7 +70,7 @@ are the tiles'. The cluster inputs therefore needed about 17 ps more hold at
 the top than the tile had planned for, and the hold repair met that in whole
 cells on the placement's estimate. On the extracted wires sign-off found 13.0
 to 28.7 ps of hold to spare at the fast corner on every one of the 2,592
-cluster inputs, behind cells that cost about 74 ps of setup at the slow corner.
+cluster inputs, behind cells that cost up to 74 ps of setup at the slow corner.
 The top held 5,364 hold cells, most of them on these inputs.
 
 The tile's views carry no derate, so a path through a tile reads 20 to 25 ps
