@@ -361,8 +361,8 @@ minutes.
    * - ``LEVEL_CORNER.spef``
      - the parasitics of the level's own wires at one corner
    * - ``LEVEL.MODE.sdc``
-     - the constraints of mode func and of mode shift, with the files that
-       they source (``common``, and at the top ``crossings``)
+     - the constraints of mode func and of mode shift as the timer holds them
+       on the routed level, in plain SDC that sources no other file
    * - ``manifest.txt``
      - the commit, the routed database of each level with its SHA-256 sum,
        and the SHA-256 sum of every file above
@@ -404,11 +404,26 @@ mode by case analysis.
 For flat timing the top's SPEF is read on the top and the tile's SPEF on each
 copy, with ``read_spef -path gen_tile[t].u_tile``.
 
-The mode files port their delays with ``at_mean_arrival`` of the sign-off
-tool's SDC helper, which they source by its installed path. The helper gives
-``-clock`` before the clock tree is built and adds the reference pin of the
-mean register arrival after it, at every corner. A flow without the helper
-must give the same reference in its own way.
+The project's mode files give their port delays with ``at_mean_arrival`` of
+the sign-off tool's SDC helper, which they source by its installed path. After
+the clock tree is built the helper names, as ``-reference_pin``, the clock pin
+of the register nearest the mean clock arrival at every corner. The hand-off
+files do not need it. Each mode's file is written by the timer from the routed
+level with its extracted wires and all three corners loaded, after the helper
+has run, so every port delay carries its reference pin by name. The driving
+cell is given by its cell name alone, so the file reads at any corner.
+
+``make handoff`` reads each written file back in ``sta``, with the level's
+netlist and SPEF and no helper, at the slow and at the fast corner. The file
+must read without a warning or an error, every port other than a clock must
+have a minimum and a maximum delay (the asynchronous resets have a maximum
+delay to their synchronizers instead), and no endpoint may be unconstrained
+that the mode's own constraints, read with the helper, constrain. In mode
+shift, those leave unconstrained the functional endpoints that ``scan_en``
+turns off. Setup must be met at the slow corner and hold at the fast one. The
+read-back must fail on the project's own mode file and on a written file with
+one port renamed, and it is run on both. Its verdicts are in
+``logs/readback/summary.txt``.
 
 The manifest can be checked in the hand-off folder with
 ``grep -v '^#' manifest.txt | sha256sum -c``.

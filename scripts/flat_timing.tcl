@@ -4,8 +4,12 @@ set mode $::env(FLAT_MODE)
 set kit [dict get {slow SS fast FF} $corner]
 set out $::env(FLAT_FILE)
 
+# sequential cells from the copies without the ICG arc condition (TIMING_LIBS)
 foreach vt {LVT SLVT} {
   foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${kit}_nldm_2*.lib*] {
+    if {[string match *_SEQ_* $lib]} {
+      set lib $::env(TIMING_LIBS)/[file tail $lib]
+    }
     read_liberty $lib
   }
 }
