@@ -11,6 +11,23 @@ CHECK_TILE_DEF ?= $(TILE)/final.def
 CHECK_TILE_LEF ?= $(TILE)/views/clos_tile.lef
 CELL_LEFS = $(foreach vt,L SL R,$(wildcard $(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_*.lef))
 
+# OpenSTA passes no clock edge through an ICG cell whose scan enable is held at 1, because of the
+# condition on its clock arcs, so in mode shift every register behind a clock gate would be left unclocked.
+# The project's own timing sessions read run-time copies of the sequential libraries without it.
+TIMING_LIBS := $(abspath $(BUILD))/liberty
+TIMING_LIB_FILES := $(foreach vt,LVT SLVT,$(foreach kit,SS TT FF,$(TIMING_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(kit)_nldm_220123.lib))
+ICG_ARC_CONDITION := when : "(ENA) + (!ENA \* SE)";
+
+$(TIMING_LIBS)/%.lib:
+	mkdir -p $(TIMING_LIBS)
+	test $$(grep -c '$(ICG_ARC_CONDITION)' $(ASAP7)/lib/NLDM/$*.lib) -gt 0
+	sed '/$(ICG_ARC_CONDITION)/d' $(ASAP7)/lib/NLDM/$*.lib > $@.new
+	! grep -q '$(ICG_ARC_CONDITION)' $@.new
+	mv $@.new $@
+
+.PHONY: timing-libs
+timing-libs: $(TIMING_LIB_FILES)
+
 .PHONY: checks $(addprefix check-,$(OWN_CHECKS)) $(addprefix check-,$(addsuffix -bad,$(OWN_CHECKS)))
 
 # Every check writes NAME/summary.txt, whose verdict and figure lines make the table, and ends non-zero on
@@ -53,20 +70,20 @@ define flat_sessions
 	for session in $(2); do \
 	  mode=$${session%.*}; corner=$${session#*.}; \
 	  case $$corner in slow) kit=$(FLAT_SPEF_slow);; fast) kit=$(FLAT_SPEF_fast);; esac; \
-	  $(3) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_FILE=$(1)/$$session FLOW_HOME=$(FLOW_HOME) \
+	  $(3) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_FILE=$(1)/$$session FLOW_HOME=$(FLOW_HOME) TIMING_LIBS=$(TIMING_LIBS) \
 	    sta -threads 2 -exit scripts/flat_timing.tcl > $(1)/$$session.log 2>&1 \
 	    || { echo "flat timing: session $$session failed, see $(1)/$$session.log"; tail -5 $(1)/$$session.log; }; \
 	done
 endef
 
-check-flat-timing:
+check-flat-timing: $(TIMING_LIB_FILES)
 	$(call flat_sessions,$(FLAT_DIR),$(FLAT_SESSIONS),$(FLAT_INPUTS))
 	python3 -B scripts/flat_summary.py --sessions $(addprefix $(FLAT_DIR)/,$(addsuffix .txt,$(FLAT_SESSIONS))) \
 	  --clocks $(FLAT_DIR)/func.slow.clock.txt $(FLAT_DIR)/func.fast.clock.txt --views $(FLAT_VIEWS) \
 	  --out $(FLAT_DIR)/summary.txt
 
 # a tile whose two flops are joined by 5 pF in its own parasitics must fail setup, and only setup
-check-flat-timing-bad:
+check-flat-timing-bad: $(TIMING_LIB_FILES)
 	$(call flat_sessions,$(CHECKS)/flat-timing-bad,func.slow,$(FLAT_BAD_INPUTS))
 	! python3 -B scripts/flat_summary.py --sessions $(CHECKS)/flat-timing-bad/func.slow.txt \
 	  --out $(CHECKS)/flat-timing-bad/summary.txt

@@ -264,10 +264,11 @@ $(TILE)/final.gds: $(TILE)/final.def
 	$(ORFS_ROUTE) do-gds >> $(TILE)/final.log 2>&1 || { tail -30 $(TILE)/final.log; exit 1; }
 	klayout -zz -rd in_gds=$(ROUTE_RESULTS)/6_final.gds -rd out_gds=$@ -r flow/clos_tile/pin_shapes.py >> $(TILE)/final.log 2>&1
 
-# the whole sign-off of the routed tile; SIGNOFF_FLAGS=--record renews runs/signoff.csv
-SIGNOFF_JOBS ?= 4
+# The whole sign-off of the routed tile; SIGNOFF_FLAGS=--record renews runs/signoff.csv. The jobs of
+# each level are set from its measured peak memory (runs/README.rst), and SIGNOFF_JOBS sets both.
+SIGNOFF_JOBS_TILE ?= $(or $(SIGNOFF_JOBS),8)
 signoff-tile: $(TILE)/final.gds
-	signoff run signoff/clos_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/clos_tile
+	signoff run signoff/clos_tile.toml -j $(SIGNOFF_JOBS_TILE) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/clos_tile
 
 # constraints and taps before routing
 early-tile: $(TILE)/placed.def

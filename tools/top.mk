@@ -243,8 +243,9 @@ $(TOP_WORK)/final.gds: $(TOP_WORK)/final.def
 	cp $(TOP_ROUTE_RESULTS)/6_final.gds $@
 
 # The whole sign-off of the routed top. Its levels check reads the tile's own run under build/signoff.
+SIGNOFF_JOBS_TOP ?= $(or $(SIGNOFF_JOBS),3)
 signoff-top: $(TOP_WORK)/final.gds
-	signoff run signoff/clos_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/clos_top
+	signoff run signoff/clos_top.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/clos_top
 
 # Setup and hold of each mode and corner, one session each with that corner's libraries alone, on a
 # stage's database: extracted as sign-off extracts once routed, else on the global route's estimate.
