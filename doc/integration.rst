@@ -131,23 +131,23 @@ below.
      - Run, commit
    * - Clock arrival at the registers of both levels, from ``clk``
      - 428.8 to 476.8 ps, skew 48.0 ps
-     - record flat-alignment, 2b1eb67
+     - record release-1.1, 0de95d4
    * - Mean arrival at the top's registers
      - 455.6 ps
-     - record flat-alignment, 2b1eb67
+     - record release-1.1, 0de95d4
    * - Top's registers against the tiles', on average
      - 8.0 ps after (6.9 ps ahead at the fast corner)
-     - record flat-alignment, 2b1eb67
+     - record release-1.1, 0de95d4
    * - Port skew of the top, as sign-off measures it
      - 26.7 ps
-     - record flat-alignment, 2b1eb67
+     - record release-1.1, 0de95d4
    * - Tile clock pin: mean latency of the tile's registers behind it, at a
        sharp edge and at a drop's edge
      - 158.7 ps and about 163 ps
-     - record flat-alignment, 2b1eb67
+     - record release-1.1, 0de95d4
    * - Tile: port skew
      - 11.7 ps
-     - record signoff-closure, 057654b
+     - record release-1.1, 0de95d4
 
 No record gives a figure for ``apb_clk``. Its insertion delay at each corner
 is in the top's Liberty views (``min_clock_tree_path`` and
@@ -268,7 +268,7 @@ the M9 straps at these places. The drop figures below assume this array, and
 a chip that feeds the block in another way must show its own drop.
 
 Sign-off gives the block 193.9 mW at the typical corner in the power virus's
-window, 130.7 mW of it in the eight tiles (record signoff-closure, 057654b).
+window, 130.7 mW of it in the eight tiles (record release-1.1, 0de95d4).
 
 Abstracts
 ---------
@@ -340,7 +340,7 @@ Views
 ``build/`` into ``build/handoff/``, one folder for each level, with
 ``manifest.txt``. ``BUILD`` and ``HANDOFF_DIR`` name other folders. The target
 stops before it writes anything when an input is missing, or when a level's
-final netlist is not the netlist of its routed database. It takes about two
+final netlist is not the netlist of its routed database. It takes about five
 minutes.
 
 .. list-table::
@@ -431,11 +431,11 @@ The manifest can be checked in the hand-off folder with
 Sign-off status
 ---------------
 
-Both levels give ``SIGNOFF PASS`` from one clean rebuild, ``make signoff`` at
-commit 057654b (record signoff-closure), and again with ``--release``.
-The block is not signed off as a whole, because flat timing across both levels
-fails. The table gives each check of that run, with the key of its open item
-in signoff/pending.
+Release 1.1 is commit 0de95d4. One clean ``make signoff`` of it, with the
+release bars of the sign-off command, gave ``SIGNOFF PASS`` at both levels
+and passed every check of the project's own, and the views above come from
+that build (record release-1.1). The table gives each check of that run, with
+the key of the item that stays open in signoff/pending.
 
 .. list-table::
    :header-rows: 1
@@ -448,44 +448,43 @@ in signoff/pending.
    * - Setup, func, SS
      - 0
      - +1.2 ps
-     - +4.3 ps
+     - +21.0 ps
      -
    * - Hold, func, FF; shift, SS
      - 0
      - +5.1 ps; +19.3 ps
-     - +7.8 ps; +18.0 ps
+     - +3.5 ps; +16.4 ps
      -
    * - Slew and capacitance
      - the kit's limits
      - met
-     - met (worst 0.3154 ns against 0.3172 ns)
+     - met
      -
    * - Port skew, SS
      - 44.4 ps
      - 11.7 ps
-     - 27.3 ps
+     - 26.7 ps
      -
    * - Static IR drop, power virus, VDD / VSS
      - 0.5% tile, 1.9% top
      - 0.199% / 0.173%
-     - 1.679% / 1.600%
+     - 1.671% / 1.586%
      -
    * - IR drop of both levels at 1.25 times
      - 3%
      -
-     - 2.35% / 2.22%
+     - 2.34% / 2.20%
      -
    * - DRC, LVS, routing
      - clean
      - clean
      - clean
      -
-   * - Flat timing of both levels
+   * - Flat timing of both levels, func and shift
      - 0
      -
-     - setup -35.8 ps (func SS, cluster inputs into the tiles' ingress
-       queues), hold +5.1 ps
-     - ``flat-timing``
+     - setup +7.1 ps (func SS), hold +0.7 ps (func and shift FF)
+     -
    * - Scan shift, routed netlists
      - every chain intact
      - 16 of 16
@@ -504,9 +503,27 @@ in signoff/pending.
    * - Global-route overflow of the top
      - none
      -
-     - 4 tracks, cleared by detailed routing
+     - 3 tracks, cleared by detailed routing
      - ``top-overflow``
+   * - Cells in a tile's notch
+     - none, as the placement checks read the tile
+     - none
+     - none
+     - ``notch-cells``
 
-The flat timing miss lies inside the block: the port budgets above hold in the
-top's sign-off, which times the tiles through their views. A chip that times
-the block flat must allow for it until it is closed.
+Margins at the boundary
+-----------------------
+
+The block meets its port budgets with these margins, which a chip that times
+it flat should know:
+
+* Flat hold at the fast corner keeps +0.7 ps, on a cluster input into an
+  ingress queue entry of tile 2 (``cl_flit[868]``). The tile repairs hold
+  behind these inputs with 6 ps of margin, the top repairs it again on the
+  tiles' timing models, which carry no derate, and flat timing adds the
+  derates inside the tile.
+* The top's registers are clocked 8.0 ps after the tiles' on average at
+  the slow corner, and 6.9 ps ahead of them at the fast corner. The
+  block's clock alignment reaches no closer with the cells of its lag and
+  wait buffers. Every port budget counts from the mean arrival at the top's
+  registers.

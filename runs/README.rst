@@ -258,6 +258,16 @@ the stage reached. A dash means the stage does not give the figure.
      - 3 at global route (top), 0 after detailed route
      - 0 at both levels
      - 38,534 tile, 45,813 top own; 354,085 in all
+   * - release-1.1
+     - 0de95d4
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout at its own job counts, then ``make handoff``
+     - tile +1.2, top +21.0 (sign-off, func SS); flat +7.1
+     - 0
+     - tile +5.1, top +3.5 (FF); flat +0.7
+     - 3 at global route (top), 0 after detailed route
+     - 0 at both levels
+     - 38,534 tile, 45,813 top own; 354,085 in all
 
 The landing checks (``make check``) passed on commit 057654b in 17 minutes
 from a clean clone: sign-off's lock, design, bench, coverage and mutants at
