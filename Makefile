@@ -16,10 +16,10 @@ check:
 clean:
 	rm -rf $(BUILD)/*
 
-# Both levels from their sources to GDS, the sign-off of the tile and then of the top, and the
-# project's own checks. Each step runs on whatever the steps before it left, and the target fails at
+# Both levels from their sources to GDS, the sign-off of the tile and then of the top, sign-off's power
+# check of both levels again under uniform traffic (power-uniform), and the project's own checks. Each step runs on whatever the steps before it left, and the target fails at
 # the end when any step failed. build/signoff/summary.txt holds each step's verdict and time.
-SIGNOFF_STEPS := tile-layout top-layout signoff-tile signoff-top scan-tile scan-top xcheck checks virus-report
+SIGNOFF_STEPS := tile-layout top-layout signoff-tile signoff-top power-uniform scan-tile scan-top xcheck checks virus-report
 
 signoff:
 	@mkdir -p $(BUILD)/signoff

@@ -43,6 +43,12 @@ set_input_delay {*}$outside -max 481 [get_ports mo_credit*]
 set_input_delay {*}$outside -max 400 [get_ports {rst_n tile_id* scan_en test_mode scan_in*}]
 set_output_delay {*}$outside -max 400 [get_ports scan_out*]
 
-# hold at every port
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+# Hold at every port. An input's minimum delay is the earliest arrival that the top guarantees at the
+# fast corner (Gjovik-XBAR timing budgets, Hold at the tile's inputs).
+set_input_delay {*}$outside -min 38 [get_ports up_win*]
+set_input_delay {*}$outside -min 20 [get_ports mo_credit*]
+set_input_delay {*}$outside -min 19 [get_ports eg_valid*]
+set_input_delay {*}$outside -min 18 [get_ports up_avail*]
+set_input_delay {*}$outside -min 14 [get_ports eg_flit*]
+set_input_delay {*}$outside -min 0 [get_ports {cl_valid* cl_flit* mi_valid* mi_flit* rst_n tile_id* scan_en test_mode scan_in*}]
 set_output_delay {*}$outside -min 0 [all_outputs]

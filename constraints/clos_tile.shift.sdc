@@ -13,6 +13,12 @@ set outside [at_mean_arrival core_clk]
 
 # every port
 set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+# the inputs' earliest arrivals hold in this mode too (Gjovik-XBAR timing budgets, Hold at the tile's inputs)
+set_input_delay {*}$outside -min 38 [get_ports up_win*]
+set_input_delay {*}$outside -min 20 [get_ports mo_credit*]
+set_input_delay {*}$outside -min 19 [get_ports eg_valid*]
+set_input_delay {*}$outside -min 18 [get_ports up_avail*]
+set_input_delay {*}$outside -min 14 [get_ports eg_flit*]
+set_input_delay {*}$outside -min 0 [get_ports {cl_valid* cl_flit* mi_valid* mi_flit* rst_n tile_id* scan_en test_mode scan_in*}]
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

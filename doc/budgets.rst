@@ -202,12 +202,120 @@ port budget of 400 ps, as do the scan ports.
      - scan
      - 400
 
-Every input and output also has a minimum delay of 0 for hold. In mode shift
-every port of the tile takes 4000 ps each way, as the top's ports do.
+Every output has a minimum delay of 0 for hold, and every input the minimum
+delay of the next section. In mode shift every port of the tile takes 4000 ps
+each way, as the top's ports do, and the same minimum delays.
 
-A tile that meets these delays leaves the top exactly its share. The top must
-show, with the tiles' timing views, that its wires and repeaters fit in the
-shares of the table, and flat timing across both levels closes each loop.
+Hold at the tile's inputs
+-------------------------
+
+A tile's minimum input delay is the earliest arrival that the top guarantees
+at that input at the fast corner, counted, like every port delay of the
+tile, from the mean clock arrival of the tile's registers. With 0 for every
+input, the tile repaired hold at each sink register as if the signal could
+change at the clock edge itself, and the top then repaired the same inputs
+again on its own wires (record hold-once).
+
+An input that a register of another tile launches arrives no earlier than
+
+   minimum delay = c - s - d + w
+
+where
+
+* c is the source tile's shortest clock-to-output of that port after the mean
+  latency of its registers, from the tile's fast timing view: the view's
+  table at the sharpest clock edge, at a load of the source pin's own and the
+  sink pin's capacitance (no wire), less the view's mean register latency of
+  98.2 ps at that edge;
+* s = 9 ps is the spread that the top's clock alignment leaves between two
+  tiles' mean arrivals: each tile's mean is brought within 8 ps of a common
+  target, and 1 ps is added for the fast corner;
+* d = 19 ps is the derate on the clock paths that two tiles do not share, 5%
+  early on the launch and 5% late on the capture, on the about 190 ps of each
+  tile's clock path below the top's last shared buffer at the fast corner;
+* w, the delay of the top's shortest wire of the class, is taken as 0.
+
+Each delay is rounded down to the whole ps. The view is that of release 1.1
+(make signoff of 0de95d4); the views of later layouts carry the same
+clock-to-output within a few ps, and flat timing judges the result.
+
+Inputs from the top's own registers (the link stages) and from the chip's
+ports keep 0: the link stages have no view, their registers are aligned to
+the same mean, and the cluster ports' minimum delay is 0 at the chip's edge,
+so what the top's input path lacks is repaired by the top, on its own wire.
+The reset, the tile index and the scan ports keep 0 as well. In mode shift the
+same minimum delays hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Launched by
+     - c (ps)
+     - c - s - d (ps)
+     - Minimum delay (ps)
+     - Earliest arrival in flat timing, release 1.1 (ps)
+   * - ``eg_valid``
+     - ``mo_valid`` of another tile
+     - 47.7
+     - 19.7
+     - 19
+     - 33.0
+   * - ``eg_flit``
+     - ``mo_flit`` of another tile
+     - 42.4
+     - 14.4
+     - 14
+     - 22.9
+   * - ``up_avail``
+     - ``mo_avail`` of another tile
+     - 46.5
+     - 18.5
+     - 18
+     - 115.7
+   * - ``mo_credit``
+     - ``eg_credit`` of another tile
+     - 48.0
+     - 20.0
+     - 20
+     - 30.6
+   * - ``up_win``
+     - ``mi_win`` of another tile
+     - 66.8
+     - 38.8
+     - 38
+     - 52.8
+   * - ``mi_valid``, ``mi_flit``
+     - a link stage of the top
+     - no view
+     - no view
+     - 0
+     - 13.0, 2.6
+   * - ``cl_valid``, ``cl_flit``
+     - the chip's cluster ports
+     - no view
+     - no view
+     - 0
+     - 1.3, -14.0
+   * - ``rst_n``, ``scan_in``
+     - the top's reset pipeline and scan chains
+     - no view
+     - no view
+     - 0
+     - 16.0, 3.4
+
+The last column is the earliest arrival at the tile's first load in flat
+timing of both levels at the fast corner, with sign-off's parasitics and
+derates, on the release 1.1 layout, against the mean clock arrival of that
+tile's registers. Every derived delay lies below it.
+
+The cluster flits arrive up to 14 ps before that mean. Their hold is repaired
+once: in the tile, by one delay cell for each flit bit on the branch that only
+the four queue entries store, since the destination decode into
+``first_vector`` takes the other branch and has no time to give; and by the
+top, on its own wire, for what the chip's port lacks beyond that. A delay
+cell on the top's wire instead, ahead of both branches, cost the decode path
+its setup in flat timing (record hold-once).
 
 Outline and pins
 ----------------

@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by reviewers who had no part in
 it, each working concrete cases through it. The table keeps each finding that
 held, its severity, the fix and the test or run that covers it. A second review
 of the plan added R1 to R4. C1 to C9 are faults of the layout flow that the
-full sign-off runs of both levels found.
+full sign-off runs of both levels found, and C10 one of area and power that
+the hold cells of release 1.1 showed.
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +233,18 @@ full sign-off runs of both levels found.
        pin. After the last hold repair the ECO trims the hold cells on paths
        near their setup limit where 3 ps of hold stay.
      - Record flat-alignment, project check ``flat-timing``.
+   * - C10
+     - Every tile input had a minimum delay of 0 after the mean clock, so the
+       tile repaired hold at each sink register of ``cl_flit`` and
+       ``eg_flit`` (2,458 hold cells a tile), and the top repaired the
+       cluster inputs again on its own wires (3,863 hold cells in all), with
+       13 to 29 ps of hold left over behind them.
+     - medium
+     - Each tile input takes the earliest arrival that the top guarantees
+       (Gjovik-XBAR timing budgets, Hold at the tile's inputs); the cluster
+       flits get one delay cell a bit on the branch that the queue entries
+       store. The top's layout reads a slow view with the derates inside the
+       tile, so that its ECO closes the paths into a tile as flat timing
+       reads them.
+     - Record hold-once, project checks ``sizes``, ``power`` and
+       ``flat-timing``.

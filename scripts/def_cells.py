@@ -82,6 +82,41 @@ def def_layout(path):
     return units, components, rows
 
 
+def def_nets(path):
+    """Each signal net's connections, as a dict of net name to a list of (instance, pin); a port is
+    ("PIN", port name). Routing after the first '+' of a net is not read."""
+    nets = {}
+    declared = None
+    pending = ""
+    with open(path) as design:
+        for line in design:
+            if declared is None:
+                if line.startswith("NETS "):
+                    declared = int(line.split()[1])
+                continue
+            if line.startswith("END NETS"):
+                break
+            if pending or line.lstrip().startswith("- "):
+                pending += " " + line.strip()
+            if not pending.endswith(";"):
+                continue
+            statement = pending.strip()
+            pending = ""
+            if not statement.startswith("- "):
+                raise ReadError(f"{path}: unparsed net line: {statement[:120]}")
+            head = statement.split(" + ", 1)[0].rstrip(" ;")
+            words = head.split()
+            connections = re.findall(r"\( (\S+) (\S+) \)", head)
+            if len(words) < 2 or head.count("(") != len(connections):
+                raise ReadError(f"{path}: unparsed net: {statement[:120]}")
+            nets[words[1]] = [(instance.replace("\\", ""), pin.replace("\\", "")) for instance, pin in connections]
+    if declared is None:
+        raise ReadError(f"{path}: no NETS section")
+    if declared != len(nets):
+        raise ReadError(f"{path}: {len(nets)} nets read, {declared} declared")
+    return nets
+
+
 def row_area(rows, units, sites):
     # ROW name site x y orient DO nx BY ny STEP sx sy ;
     area = 0.0

@@ -1,5 +1,9 @@
-include = ["signoff/clos_tile.limits.toml", "signoff/clos_tile.sources.toml"]
+include = ["signoff/clos_tile.limits.toml", "signoff/clos_tile.sources.toml", "signoff/power/$power.toml"]
 design = "designs/clos_tile.json"
+
+# the bench run whose activity gives power: virus (sign-off) or uniform (-D power=uniform)
+[vars]
+power = "virus"
 
 [files]
 synth = "build/synth/clos_tile/clos_tile.v"
@@ -137,8 +141,3 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
-# the tile's power in the power virus's window, as at the top
-[power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"

@@ -1,5 +1,9 @@
-include = ["signoff/clos_top.limits.toml", "signoff/clos_top.sources.toml"]
+include = ["signoff/clos_top.limits.toml", "signoff/clos_top.sources.toml", "signoff/power/$power.toml"]
 design = "designs/clos_top.json"
+
+# the bench run whose activity gives power: virus (sign-off) or uniform (-D power=uniform)
+[vars]
+power = "virus"
 
 [files]
 synth = "build/synth/clos_top/clos_top.v"
@@ -71,7 +75,3 @@ to = ["u_apb_reset_sync.stage1"]
 modes = ["func"]
 reason = "asynchronous APB reset, taken into apb_clk by the two-stage reset synchronizer u_apb_reset_sync (Gjovik-XBAR specification, section Register block and crossings). In mode shift test_mode bypasses the synchronizer, and the tester drives the reset as a timed input, so that mode has no crossing here."
 
-[power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"

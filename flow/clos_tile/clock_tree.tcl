@@ -264,6 +264,7 @@ puts [format "scan order: %d flops on %d clock nets in %d chains, %d steps betwe
   $crossings_before [expr {double($wire) / $dbu}] [expr {double($wire_before) / $dbu}] $removed]
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] input_holds.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -10,6 +10,9 @@ export LAYER_PARASITICS_FILE = $(here)parasitics.tcl
 export MIN_CLK_ROUTING_LAYER = M5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(here)clock_tree.tcl
+# the delay cell that flow/clos_tile/input_holds.tcl puts on the queue entries' branch of each cluster
+# flit bit, ahead of the hold repair (the repairs themselves keep to the cells that DONT_USE leaves)
+export INPUT_HOLD_CELL = HB4xp67_ASAP7_75t_L
 
 # repair after the tree and at global route
 # Hold is padded by 6 ps beyond sign-off's uncertainty, because flat timing at the top read hold inside

@@ -117,10 +117,13 @@ puts "eco: [llength [slew_violators]] pins over the slew limit"
 
 # A rerouted segment can detour anew, and the first round's repairs and clock buffers meet on estimates
 # for the wires that they add. Up to three more rounds align the clocks and repair slew, setup and hold
-# again on each new extraction.
+# again on each new extraction, while any of them is short, setup by the margin that the repair aims at.
+# Stopped at a worst slack of 0 instead, the ECO left 14 ps on the views where it aimed at 25, and flat
+# timing missed by 9.9 ps (record hold-once).
 proc more_rounds {} {
   align_clocks 0 $::env(ECO_ALIGN_TOLERANCE) 0
-  return [expr {$::align_changes > 0 || [llength [slew_violators]] > 0 || [sta::worst_slack_cmd max] < 0
+  return [expr {$::align_changes > 0 || [llength [slew_violators]] > 0
+    || [sta::time_sta_ui [sta::worst_slack_cmd max]] < $::env(ECO_SETUP_MARGIN)
     || [sta::worst_slack_cmd min] < 0}]
 }
 for {set round 2} {$round <= 4 && [more_rounds]} {incr round} {

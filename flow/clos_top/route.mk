@@ -43,8 +43,10 @@ export GND_NETS_VOLTAGES =
 # the extraction is the one that sign-off reads.
 export POST_DETAIL_ROUTE_TCL = $(here)eco.tcl
 export EXTRACT_EXE ?= openroad
-# The tile's views carry no derate, so flat timing reads a path through a tile up to 25 ps worse than
-# the top's own timing on the views (the availability loop from tile 7 into tile 0 by 20 ps).
+# The slow view of the tile that the layout reads carries the tile's derates in its check arcs, so the
+# paths into a tile read as in flat timing (flow/clos_tile/views.tcl). The margin stays at 25 ps, since
+# the views still give each tile one clock-to-output arc at the edge of its clock pin: a path from a
+# tile into a link stage read 8.5 ps worse in flat timing than on the views (record hold-once).
 export ECO_SETUP_MARGIN = 25
 export ECO_HOLD_MARGIN = 0
 
