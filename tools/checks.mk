@@ -1,5 +1,5 @@
 CHECKS := $(BUILD)/checks
-CHECK_SCRIPTS := flat-timing ir-sum vt-mix sizes toggle-rates
+CHECK_SCRIPTS := flat-timing ir-sum vt-mix sizes toggle-rates power
 OWN_CHECKS := $(CHECK_SCRIPTS)
 
 SIGNOFF_TILE ?= $(BUILD)/signoff/clos_tile
@@ -122,17 +122,25 @@ check-vt-mix-bad:
 SIZES_ARGS = --settings flow/clos_tile/config.mk --floorplan-def $(TILE)/floorplan.def --placed-def $(TILE)/placed.def \
   --final-def $(CHECK_TILE_DEF) --tile-lef $(CHECK_TILE_LEF) --lef $(CELL_LEFS)
 
+# the project's own targets (targets.toml); a missed one with a row in signoff/pending is open, not failed
+CHECK_TARGETS ?= targets.toml
+TARGET_ARGS = --targets $(CHECK_TARGETS) --pending signoff/pending
+
 check-sizes:
 	rm -rf $(CHECKS)/sizes
 	mkdir -p $(CHECKS)/sizes
-	python3 -B scripts/sizes.py $(SIZES_ARGS) --top-def $(CHECK_TOP_DEF) --out $(CHECKS)/sizes/summary.txt
+	python3 -B scripts/sizes.py $(SIZES_ARGS) $(TARGET_ARGS) --top-def $(CHECK_TOP_DEF) --out $(CHECKS)/sizes/summary.txt
 
 # the last tile of the lower row stands 13 um from its neighbour
 check-sizes-bad:
 	mkdir -p $(CHECKS)/sizes-bad
-	! python3 -B scripts/sizes.py $(SIZES_ARGS) --top-def tests/cases/top_wide_channel.def --out $(CHECKS)/sizes-bad/summary.txt
+	! python3 -B scripts/sizes.py $(SIZES_ARGS) $(TARGET_ARGS) --top-def tests/cases/top_wide_channel.def --out $(CHECKS)/sizes-bad/summary.txt
 	grep "^FAIL channel gen_tile\[2\].u_tile to gen_tile\[3\].u_tile 13.000 um" $(CHECKS)/sizes-bad/summary.txt
 	test $$(grep -c "^FAIL" $(CHECKS)/sizes-bad/summary.txt) -eq 1
+	! python3 -B scripts/sizes.py $(SIZES_ARGS) --targets tests/cases/targets_tight.toml --pending signoff/pending \
+	  --top-def $(CHECK_TOP_DEF) --out $(CHECKS)/sizes-bad/tight.txt
+	grep "^FAIL cells: .* target at most 100,000" $(CHECKS)/sizes-bad/tight.txt
+	test $$(grep -c "^FAIL" $(CHECKS)/sizes-bad/tight.txt) -eq 1
 
 # stored flit bits in the activity of sign-off's power, read through the final netlists
 TOGGLE_TOP_ACTIVITY ?= $(SIGNOFF_TOP)/activity/activity.tcl
@@ -168,3 +176,34 @@ check-toggle-rates-bad:
 	! python3 -B scripts/toggle_rates.py $(TOGGLE_BAD_TOP) --tile-activity $(TOGGLE_BAD)/missing.tcl \
 	  $(TOGGLE_BAD_NETLISTS) --out $(TOGGLE_BAD)/missing.txt
 	grep "^verdict ERROR" $(TOGGLE_BAD)/missing.txt
+
+# Power of both levels by group, under the power virus (sign-off's own run) and under uniform traffic
+# (power-uniform, the power check of sign-off again with -D power=uniform), against the targets.
+SIGNOFF_TILE_UNIFORM ?= $(BUILD)/signoff/clos_tile-uniform
+SIGNOFF_TOP_UNIFORM ?= $(BUILD)/signoff/clos_top-uniform
+POWER_ARGS = --virus-tile $(SIGNOFF_TILE) --virus-top $(SIGNOFF_TOP) --uniform-tile $(SIGNOFF_TILE_UNIFORM) \
+  --uniform-top $(SIGNOFF_TOP_UNIFORM)
+
+.PHONY: power-uniform
+power-uniform:
+	signoff run signoff/clos_tile.toml --only power -D power=uniform -j 2 --out $(SIGNOFF_TILE_UNIFORM)
+	signoff run signoff/clos_top.toml --only power -D power=uniform -j 2 --out $(SIGNOFF_TOP_UNIFORM)
+
+check-power:
+	rm -rf $(CHECKS)/power
+	mkdir -p $(CHECKS)/power
+	python3 -B scripts/power_check.py $(POWER_ARGS) $(TARGET_ARGS) --out $(CHECKS)/power/summary.txt
+
+# a top 2 mW over its target under the virus (tests/cases/power); a garbled table gives no verdict
+POWER_BAD := tests/cases/power
+check-power-bad:
+	mkdir -p $(CHECKS)/power-bad
+	! python3 -B scripts/power_check.py --virus-tile $(POWER_BAD)/virus/clos_tile --virus-top $(POWER_BAD)/virus/clos_top \
+	  --uniform-tile $(POWER_BAD)/uniform/clos_tile --uniform-top $(POWER_BAD)/uniform/clos_top \
+	  --targets $(POWER_BAD)/targets.toml --pending signoff/pending --out $(CHECKS)/power-bad/summary.txt
+	grep "^FAIL power-virus: the top under the virus run 12.00 mW, target below 10.00 mW" $(CHECKS)/power-bad/summary.txt
+	test $$(grep -c "^FAIL" $(CHECKS)/power-bad/summary.txt) -eq 1
+	! python3 -B scripts/power_check.py --virus-tile $(POWER_BAD)/virus/clos_tile --virus-top $(POWER_BAD)/garbled/clos_top \
+	  --uniform-tile $(POWER_BAD)/uniform/clos_tile --uniform-top $(POWER_BAD)/uniform/clos_top \
+	  --targets $(POWER_BAD)/targets.toml --pending signoff/pending --out $(CHECKS)/power-bad/garbled.txt
+	grep "^verdict ERROR" $(CHECKS)/power-bad/garbled.txt

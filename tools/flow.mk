@@ -59,7 +59,7 @@ TILE_RESULTS := $(TILE_WORK)/results/asap7/clos_tile/base
 TILE_REPORTS := $(TILE_WORK)/reports/asap7/clos_tile/base
 TILE_PLACED := $(TILE_RESULTS)/3_6_place_repair_timing.odb
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
-ROUTE_FILES := flow/clos_tile/route.mk flow/clos_tile/parasitics.tcl flow/clos_tile/clock_tree.tcl \
+ROUTE_FILES := flow/clos_tile/route.mk flow/clos_tile/parasitics.tcl flow/clos_tile/clock_tree.tcl flow/clos_tile/input_holds.tcl \
   flow/clos_tile/pin_shapes.py
 ORFS_TILE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/clos_tile/config.mk) WORK_HOME=$(TILE_WORK) \
@@ -158,11 +158,12 @@ VIEWS_INPUT_placed := $(TILE)/placed.def
 VIEWS_INPUT_routed := $(TILE)/final.def
 VIEWS_INPUT := $(VIEWS_INPUT_$(VIEWS_SOURCE))
 
-views-tile: $(VIEWS)/clos_tile.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/clos_tile_$(corner).lib) $(VIEWS)/clos_tile_slow.latency
+views-tile: $(VIEWS)/clos_tile.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/clos_tile_$(corner).lib) $(VIEWS)/clos_tile_slow.latency \
+  $(VIEWS)/clos_tile_slow_derated.lib
 
 $(TILE)/views.stamp: FORCE
 	$(call stamp,$(LAYPNR) -version; $(EXTRACT_EXE) -version; echo $(VIEWS_SOURCE),flow/clos_tile/abstract.tcl flow/clos_tile/views.tcl \
-	  flow/extract.tcl flow/cut_resistance.tcl constraints/clos_tile.views.sdc $(VIEWS_INPUT))
+	  flow/extract.tcl flow/cut_resistance.tcl constraints/clos_tile.views.sdc constraints/clos_tile.common.sdc $(VIEWS_INPUT))
 
 $(VIEWS)/clos_tile.lef: $(VIEWS_INPUT) $(TILE)/views.stamp
 	mkdir -p $(@D)
@@ -180,10 +181,16 @@ $(VIEWS)/clos_tile.spef: $(TILE)/final.def $(TILE)/views.stamp
 	EXTRACT_LEFS="$(EXTRACT_LEFS)" EXTRACT_DEF=$< EXTRACT_SPEF=$@ FLOW_HOME=$(FLOW_HOME) \
 	  $(EXTRACT_EXE) -threads 4 -exit flow/extract.tcl > $(VIEWS)/extract.log 2>&1 || { tail -20 $(VIEWS)/extract.log; exit 1; }
 
+# The slow corner's session also writes the derated view for the top's layout (flow/clos_tile/views.tcl).
+VIEW_DERATED_slow = VIEW_DERATED_LIB=$(VIEWS)/clos_tile_slow_derated.lib
+
 $(VIEWS)/clos_tile_%.lib: $(VIEWS_INPUT) $(VIEWS_SPEF) $(TILE)/views.stamp
 	mkdir -p $(@D)
 	VIEW_CORNER=$* VIEW_SOURCE=$(VIEWS_SOURCE) VIEW_ODB=$(VIEWS_ODB) VIEW_SPEF=$(VIEWS_SPEF) VIEW_SDC=constraints/clos_tile.views.sdc VIEW_LIB=$@ \
-	  $(LAYPNR) -threads 4 -exit flow/clos_tile/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
+	  $(VIEW_DERATED_$*) $(LAYPNR) -threads 4 -exit flow/clos_tile/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
+
+$(VIEWS)/clos_tile_slow_derated.lib: $(VIEWS)/clos_tile_slow.lib
+	test -f $@
 
 # the registers' mean clock latency, written with each corner's model
 $(VIEWS)/clos_tile_%.latency: $(VIEWS)/clos_tile_%.lib
@@ -207,7 +214,7 @@ ORFS_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # what each stage reads besides the database before it
 CTS_SETTINGS := CORNERS SLOW_LIB_FILES FAST_LIB_FILES LAYER_PARASITICS_FILE CTS_ARGS MIN_CLK_ROUTING_LAYER \
-  SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT DONT_USE_CELLS
+  SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT DONT_USE_CELLS INPUT_HOLD_CELL
 GRT_SETTINGS := CORNERS LAYER_PARASITICS_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FASTROUTE_TCL \
   GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN PRE_GLOBAL_ROUTE_TCL \
   POST_GLOBAL_ROUTE_TCL RECOVER_POWER
@@ -220,7 +227,7 @@ $(TILE)/$(1).stamp: FORCE
 	$$(call stamp,$$(LAYPNR) -version; $$(ORFS_ROUTE) $$(addprefix print-,$(2)),$(3))
 endef
 
-$(eval $(call route_stamp,cts,$(CTS_SETTINGS),tools/tile_repair.tcl flow/clos_tile/clock_tree.tcl flow/clos_tile/parasitics.tcl \
+$(eval $(call route_stamp,cts,$(CTS_SETTINGS),tools/tile_repair.tcl flow/clos_tile/clock_tree.tcl flow/clos_tile/input_holds.tcl flow/clos_tile/parasitics.tcl \
   $(ROUTE_SDC) $(SDC_TILE)))
 $(eval $(call route_stamp,grt,$(GRT_SETTINGS),flow/clos_tile/parasitics.tcl))
 $(eval $(call route_stamp,drt,$(DRT_SETTINGS),))

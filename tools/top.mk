@@ -3,7 +3,8 @@ TOP_NETLIST ?= $(BUILD)/synth/clos_top/clos_top.v
 TOP_SDC ?= $(TOP_WORK)/clos_top.sdc
 TILE_VIEWS := $(abspath $(TILE))/views
 TILE_LEF ?= $(TILE_VIEWS)/clos_tile.lef
-TILE_LIB ?= $(TILE_VIEWS)/clos_tile_slow.lib
+# the top's layout reads the slow view with sign-off's derates inside the tile (flow/clos_tile/views.tcl)
+TILE_LIB ?= $(TILE_VIEWS)/clos_tile_slow_derated.lib
 TILE_LATENCY ?= $(TILE_VIEWS)/clos_tile_slow.latency
 SPINE_HEIGHT ?= 151.2
 TOP_VARIANT ?= spine_$(SPINE_HEIGHT)
