@@ -81,6 +81,23 @@ foreach {check side} {setup max hold min} {
   }
 }
 close $file
+# The worst hold path through each class of tile inputs, over all copies: the boundary that each level's
+# hold repair shares.
+set file [open $out.boundary.txt w]
+foreach class {cl_valid cl_flit mi_valid mi_flit up_win up_avail eg_valid eg_flit mo_credit rst_n scan_in} {
+  set pins [get_pins -quiet "gen_tile*/$class*"]
+  if {![llength $pins]} {
+    error "no tile input $class"
+  }
+  set path [lindex [find_timing_paths -path_delay min -through $pins -sort_by_slack -group_path_count 1] 0]
+  if {$path eq ""} {
+    puts $file "boundary $class none"
+  } else {
+    puts $file [format "boundary %s %.1f %s %s" $class [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+close $file
 report_checks -path_delay max -format full_clock_expanded -digits 1 > $out.setup.rpt
 report_checks -path_delay min -format full_clock_expanded -digits 1 > $out.hold.rpt
 

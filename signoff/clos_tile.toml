@@ -29,7 +29,8 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the tile has no reset synchronizer to bypass; the port keeps every tile's pins alike with the top's scan controls"
 
-# tile port budgets, derived in Gjovik-XBAR timing budgets (section Port delays)
+# tile port budgets, derived in Gjovik-XBAR timing budgets (sections Port delays, and Hold at the
+# tile's inputs for the earliest arrivals of the inputs that another tile launches)
 [[timing.port]]
 name = "cl_valid*"
 modes = ["func"]
@@ -78,7 +79,7 @@ output_ns = [0.0, 0.513]
 [[timing.port]]
 name = "up_win*"
 modes = ["func"]
-input_ns = [0.0, 0.643]
+input_ns = [0.038, 0.643]
 
 [[timing.port]]
 name = "mo_avail*"
@@ -88,7 +89,7 @@ output_ns = [0.0, 0.675]
 [[timing.port]]
 name = "up_avail*"
 modes = ["func"]
-input_ns = [0.0, 0.512]
+input_ns = [0.018, 0.512]
 
 [[timing.port]]
 name = "mo_valid*"
@@ -103,12 +104,12 @@ output_ns = [0.0, 0.675]
 [[timing.port]]
 name = "eg_valid*"
 modes = ["func"]
-input_ns = [0.0, 0.481]
+input_ns = [0.019, 0.481]
 
 [[timing.port]]
 name = "eg_flit*"
 modes = ["func"]
-input_ns = [0.0, 0.481]
+input_ns = [0.014, 0.481]
 
 [[timing.port]]
 name = "eg_credit*"
@@ -118,13 +119,39 @@ output_ns = [0.0, 0.675]
 [[timing.port]]
 name = "mo_credit*"
 modes = ["func"]
-input_ns = [0.0, 0.481]
+input_ns = [0.020, 0.481]
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
+
+# the same earliest arrivals in mode shift
+[[timing.port]]
+name = "up_win*"
+modes = ["shift"]
+input_ns = [0.038, 4.0]
+
+[[timing.port]]
+name = "up_avail*"
+modes = ["shift"]
+input_ns = [0.018, 4.0]
+
+[[timing.port]]
+name = "eg_valid*"
+modes = ["shift"]
+input_ns = [0.019, 4.0]
+
+[[timing.port]]
+name = "eg_flit*"
+modes = ["shift"]
+input_ns = [0.014, 4.0]
+
+[[timing.port]]
+name = "mo_credit*"
+modes = ["shift"]
+input_ns = [0.020, 4.0]
 
 [[timing.port]]
 name = "*"
