@@ -268,6 +268,16 @@ the stage reached. A dash means the stage does not give the figure.
      - 3 at global route (top), 0 after detailed route
      - 0 at both levels
      - 38,534 tile, 45,813 top own; 354,085 in all
+   * - hold-once
+     - fa21afb
+     - both
+     - attempts 1 to 10 on builds of their own; the tile's minimum input delays, a delay cell a cluster flit bit, the derated slow view for the top's layout
+     - flat +2.7 (func SS, on the layout's own extraction)
+     - 0
+     - flat +6.0 (FF)
+     - 8 at global route (top), 0 after detailed route
+     - 0 after detailed route at both levels
+     - 36,952 tile, 43,089 top own; 338,705 in all
 
 The landing checks (``make check``) passed on commit 057654b in 17 minutes
 from a clean clone: sign-off's lock, design, bench, coverage and mutants at
