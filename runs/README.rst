@@ -271,12 +271,12 @@ the stage reached. A dash means the stage does not give the figure.
    * - hold-once
      - fa21afb
      - both
-     - attempts 1 to 10 on builds of their own; the tile's minimum input delays, a delay cell a cluster flit bit, the derated slow view for the top's layout
-     - flat +2.7 (func SS, on the layout's own extraction)
+     - attempts 1 to 10 on builds of their own; then sign-off and checks of a clean build of fa21afb: tile SIGNOFF PASS, top SIGNOFF FAIL on its VSS drop (2.238%, limit 1.9%)
+     - tile +0.4, top +13.7 (sign-off, func SS); flat +2.7
      - 0
-     - flat +6.0 (FF)
+     - tile +6.0, top +6.7 (FF); flat +6.0
      - 8 at global route (top), 0 after detailed route
-     - 0 after detailed route at both levels
+     - 0 at both levels
      - 36,952 tile, 43,089 top own; 338,705 in all
 
 The landing checks (``make check``) passed on commit 057654b in 17 minutes

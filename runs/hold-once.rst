@@ -170,7 +170,8 @@ Boundary paths
 The worst hold path through each class of tile inputs, over the eight copies,
 in flat timing at the fast corner (mode func, sign-off's parasitics and
 derates; the boundary lines that scripts/flat_timing.tcl writes). Before is the
-release 1.1 build (make signoff of 0de95d4), after the release 1.2 build.
+release 1.1 build (make signoff of 0de95d4), after the build of fa21afb
+(``make checks``; attempt 10 on its own extraction gave the same figures).
 
 .. list-table:: Worst hold slack through each class of tile inputs, ps, func, fast corner
    :header-rows: 1
@@ -253,8 +254,14 @@ Before and after
 Before is release 1.1 (make signoff of 0de95d4, record release-1.1). After
 is the flow of commit fa21afb: its layouts are those of attempt 10 (the final
 DEFs of both levels are byte for byte the same), and its sign-off figures come
-from the run that wrote runs/signoff.csv (make signoff's sign-off and check
-steps with ``--record``, on a build made from a clean checkout of fa21afb).
+from one build of a clean checkout of fa21afb: ``make signoff`` with
+``--release`` stopped at the tile's record check (its figures had moved from
+release 1.1's: cell area 5,699.9 against 5,818.2 um2, power 15.70 against
+16.34 mW), so the sign-off and check steps ran again on the same build with
+``--record``. The tile gave ``SIGNOFF PASS`` (27 passed), the top
+``SIGNOFF FAIL`` on its drop check alone (28 passed). The runs/signoff.csv
+that this run wrote is not committed, since the top's layout must still
+change.
 Power is sign-off's, at the typical corner; the tiles count at the top with
 the tile's own run, under the power virus (test=workload) and under uniform
 traffic (test=uniform, 1,000 cycles after 200 of warm-up, 294 to 1,181 ns).
@@ -294,16 +301,51 @@ traffic (test=uniform, 1,000 cycles after 200 of warm-up, 294 to 1,181 ns).
      - 5,699.9 um2
    * - Top sign-off: setup func SS, hold func FF
      - +21.0 ps, +3.5 ps
-     - (recording run in progress)
+     - +13.7 ps, +6.7 ps
+   * - Top sign-off: static drop, VDD / VSS (limit 1.9%)
+     - 1.671% / 1.586%
+     - 1.82% / 2.238%, fails (see below)
    * - Top power, power virus (tiles included)
-     - 193.85 mW
-     - (recording run in progress)
+     - 193.85 mW (130.68 in the tiles)
+     - 187.86 mW (125.59 in the tiles)
    * - Top power, uniform traffic (tiles included)
-     - 150.35 mW
-     - (recording run in progress)
+     - 150.35 mW (101.64 in the tiles)
+     - 147.70 mW (99.51 in the tiles)
    * - Flat timing: setup func SS, hold func FF
      - +7.1 ps, +0.7 ps
-     - +2.7 ps, +6.0 ps (attempt 10, on the layout's own extraction)
+     - +2.7 ps, +6.0 ps
+
+The steps of that build (``build/signoff/summary.txt`` of the second pass; the
+first pass built both levels in 180 s and 882 s, and its tile sign-off stopped
+at the record check):
+
+.. code-block:: text
+
+   signoff-tile PASS 1058 s
+   signoff-top FAIL 6486 s
+   power-uniform PASS 1074 s
+   scan-tile PASS 1 s
+   scan-top PASS 2 s
+   xcheck PASS 3 s
+   checks FAIL 1497 s
+   virus-report FAIL 8 s
+
+   SIGNOFF PASS clos_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL clos_top (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+   check        verdict  figure
+   flat-timing  PASS     setup WNS 2.7 ps, hold WNS 6.0 ps
+   ir-sum       FAIL     VDD 2.56% VSS 3.09% at 1.25x (limit 3%)
+   vt-mix       PASS     14.8% SLVT (limit 32%), 9.5% with physical-only cells
+   sizes        OPEN     start 52.0%, channels 8.496 to 9.072 um, 338,705 cells (1.47 x 230,000), 805 tile hold cells behind cl_flit and eg_flit
+   toggle-rates PASS     mean rate and never-toggled share, queue entries 0.170 2.5%, FIFO slots 0.032 3.8%, link stages 0.198 3.8%
+   power        PASS     top 187.86 mW under the virus, 147.70 mW under uniform traffic
+
+The size check meets the cell target (338,705 at most 340,085) and leaves the
+tile's hold cells behind ``cl_flit`` and ``eg_flit`` open (805 against at most
+249, row ``tile-boundary-holds``). The IR sum and the virus report fail with
+the top's VSS drop. The power virus was accepted at 0.800 flits per port and
+cycle, and scan shift passed all 16 tile and 141 top chains.
 
 Power by group
 --------------
@@ -366,8 +408,88 @@ check run again with ``-D power=uniform`` for the uniform traffic:
      total              368,453   150.348
      sign-off's figure of the top: 179.390 mW, of which 130.685 mW in the tiles at their own virus run
 
-After:
+After, from the build of fa21afb (``make check-power``, both targets of
+targets.toml met: 187.86 mW below 193.85 under the virus, 147.70 mW below
+150.35 under uniform traffic):
 
 .. code-block:: text
 
-   (from the recording run of fa21afb, when it ends)
+   Tile, one copy, virus (build/signoff/clos_tile)
+     group                cells        mW   share
+     registers            7,221     5.731   36.5%
+     clock gates             76     0.074    0.5%
+     clock tree             487     1.672   10.7%
+     hold cells           1,124     0.330    2.1%
+     repeaters            5,972     3.696   23.5%
+     other logic         22,072     4.196   26.7%
+     tiles                    0     0.000    0.0%
+     physical            40,754     0.000    0.0%
+     total               77,706    15.699
+
+   Top, virus (build/signoff/clos_top), tiles at the tile's own virus run
+     group                cells        mW   share
+     registers            5,805     6.545    3.5%
+     clock gates            261     1.225    0.7%
+     clock tree             202     2.099    1.1%
+     hold cells           1,284     0.213    0.1%
+     repeaters           29,132    51.033   27.2%
+     other logic          6,405     1.146    0.6%
+     tiles                    8   125.594   66.9%
+     physical           321,591     0.000    0.0%
+     total              364,688   187.856
+     sign-off's figure of the top: 187.856 mW, of which 125.594 mW in the tiles at their own virus run
+
+   Tile, one copy, uniform (build/signoff/clos_tile-uniform)
+     group                cells        mW   share
+     registers            7,221     4.507   36.2%
+     clock gates             76     0.071    0.6%
+     clock tree             487     1.565   12.6%
+     hold cells           1,124     0.152    1.2%
+     repeaters            5,972     2.823   22.7%
+     other logic         22,072     3.321   26.7%
+     tiles                    0     0.000    0.0%
+     physical            40,754     0.000    0.0%
+     total               77,706    12.439
+
+   Top, uniform (build/signoff/clos_top-uniform), tiles at the tile's own uniform run
+     group                cells        mW   share
+     registers            5,805     5.782    3.9%
+     clock gates            261     1.243    0.8%
+     clock tree             202     2.099    1.4%
+     hold cells           1,284     0.161    0.1%
+     repeaters           29,132    37.948   25.7%
+     other logic          6,405     0.959    0.6%
+     tiles                    8    99.510   67.4%
+     physical           321,591     0.000    0.0%
+     total              364,688   147.702
+     sign-off's figure of the top: 173.786 mW, of which 125.594 mW in the tiles at their own virus run
+
+Under the virus the tile's hold cells went from 0.834 to 0.330 mW and its
+repeaters and port buffers from 3.807 to 3.696 mW; the rest of the 0.64 mW
+that a tile saves is the clock tree (1.682 to 1.672 mW) and the logic around
+the removed cells. The top's own hold cells went from 1.184 to 0.213 mW, while
+its clock tree took 2.099 mW against 2.424. The repeaters of the links, 51.0 mW
+of the top's own 62.3 mW, did not change in kind. Under uniform traffic a tile
+takes 12.439 mW against 12.705, and the top 147.70 mW against 150.35.
+
+Static drop at the top
+----------------------
+
+In the sign-off of fa21afb the top's static drop on VSS is 2.238% against its
+limit of 1.9% (VDD 1.82%), where release 1.1 gave 1.586% (VDD 1.671%). The
+worst pins lie on the spine's last row under the notch mouth of tile 7
+(y 251.64 um, x 462 to 468 um): the spine's clock leaf buffer
+``clkbuf_leaf_31_clk_spine38``, link drivers and repair buffers at tile 7's
+pins. That row held the worst VSS drop of release 1.1 too (9.98 mV, now
+15.67 mV). The floorplan takes out the M5 pair at the notch wall
+(x 465.78 um, ``WALL_STRAP_CLEARANCE``), so the rails of that row are fed from
+the pairs at 457.14 and 476.58 um only, 19.4 um apart; record ir-virus named
+keeping the wall pairs as the change nearest to these points.
+
+One trial kept them (``WALL_STRAP_CLEARANCE=-1`` on the make command line, on
+the build of attempt 10, not committed): the global route kept its 8 tracks
+of overflow, and sign-off's drop check (``--only ir``) gave 0.96% on VSS and
+0.94% on VDD. The ECO then ended 16.2 ps short of setup on the views, on the
+win loop into tile 3 (``up_win[4]``), whose wires at the notch mouth the wall
+pairs displace. Neither the drop nor that path is repaired yet, so release 1.2
+is not declared.
