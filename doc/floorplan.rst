@@ -434,12 +434,18 @@ place of one, and the gcell columns under the pairs held almost all of the
 route's overflow (record top-route).
 
 The M5 pairs within 1.2 um of a notch wall (``WALL_STRAP_CLEARANCE``) are taken
-out with their vias and the M3 and M4 jogs of their stacks, over their whole
-length. The wires of the wall pins turn
-into the spine in the gcell columns next to the wall, and a pair there takes
-their horizontal tracks. This removes the pairs at x = 217.38 um and
-465.78 um, beside the walls of tiles 1, 5, 3 and 7. The rails there are fed by
-the pairs on either side, 10.8 um away.
+out with their vias and the M3 and M4 jogs of their stacks. The wires of the
+wall pins turn into the spine in the gcell columns next to the wall, and a
+pair there takes their horizontal tracks. This removes the pairs at
+x = 217.38 um and 465.78 um, beside the walls of tiles 1, 5, 3 and 7.
+
+Each of these pairs keeps a stub at the notch mouths that it passes, from the
+spine's edge to the nearest M6 strap of its net (about 2 um, four rails of each
+net), with its vias. The rows at a mouth hold the link drivers of the tile's
+pins there and a leaf buffer of the spine's clock. Without the stubs the
+rails of those rows were fed from pairs 19.4 um apart, and the spine's last
+row under the mouth of tile 7 gave the top's worst drop, 2.24% on VSS against
+the limit of 1.9% (record mouth-stubs). With them the top's worst drop is 1.28%.
 
 Around each clock drop the grid has two more M5 pairs on either side, 1.08 um
 apart and 5.4 um up and down from the drop's row, with the grid's own via

@@ -278,6 +278,16 @@ the stage reached. A dash means the stage does not give the figure.
      - 8 at global route (top), 0 after detailed route
      - 0 at both levels
      - 36,952 tile, 43,089 top own; 338,705 in all
+   * - mouth-stubs
+     - fa21afb with the stubs of notches.tcl
+     - top
+     - routed, then sign-off's parasitics, slack and ir checks and flat timing: VSS 1.28%, VDD 1.07% (limit 1.9%)
+     - top +10.2 (sign-off, func SS); flat +0.2
+     - 0
+     - top +6.7 (FF); flat +6.0
+     - 10 at global route, 0 after detailed route
+     - 0 after detailed route
+     - 36,952 tile, 43,309 top own; 338,925 in all
 
 The landing checks (``make check``) passed on commit 057654b in 17 minutes
 from a clean clone: sign-off's lock, design, bench, coverage and mutants at
