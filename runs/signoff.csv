@@ -14,18 +14,18 @@ clos_tile,bench_uniform_throughput,0.706
 clos_tile,bench_virus_accept_rate,0.8
 clos_tile,bench_workload_end_ns,1537.1
 clos_tile,bench_workload_start_ns,205.1
-clos_tile,cell_area_um2,5818.19
+clos_tile,cell_area_um2,5699.88
 clos_tile,core_area_um2,10552.7
 clos_tile,die_area_um2,11003.4
 clos_tile,excepted_endpoints,0
 clos_tile,exceptions,2
-clos_tile,hold_slack_ns,0.005133
+clos_tile,hold_slack_ns,0.00598
 clos_tile,period_ns,0.888
-clos_tile,power_mw,16.3356
-clos_tile,setup_slack_ns,0.001165
+clos_tile,power_mw,15.6993
+clos_tile,setup_slack_ns,0.000369
 clos_tile,synth_cells,29306
 clos_tile,timed_endpoints,32340
-clos_tile,wire_length_um,318616
+clos_tile,wire_length_um,316813
 clos_top,bench_apb_reset_enable_ns,33.3
 clos_top,bench_cycles,2070
 clos_top,bench_delivered,40960
@@ -41,16 +41,16 @@ clos_top,bench_uniform_throughput,0.706
 clos_top,bench_virus_accept_rate,0.8
 clos_top,bench_workload_end_ns,1537.1
 clos_top,bench_workload_start_ns,205.1
-clos_top,cell_area_um2,7631.94
+clos_top,cell_area_um2,7479.73
 clos_top,core_area_um2,175465
 clos_top,die_area_um2,177313
 clos_top,excepted_endpoints,536
 clos_top,exceptions,16
-clos_top,hold_slack_ns,0.003534
+clos_top,hold_slack_ns,0.006694
 clos_top,max_delays_ns,0.888
 clos_top,period_ns,0.888
-clos_top,power_mw,193.854
-clos_top,setup_slack_ns,0.021049
+clos_top,power_mw,188.196
+clos_top,setup_slack_ns,0.010203
 clos_top,synth_cells,12260
 clos_top,timed_endpoints,56812
-clos_top,wire_length_um,3.07253e+06
+clos_top,wire_length_um,3.07613e+06
