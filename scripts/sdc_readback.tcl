@@ -94,9 +94,10 @@ puts "note: [expr {[llength $open] - [llength $extra]}] unconstrained as by the 
 verdict [expr {![llength $extra]}] "check_setup: [llength $extra] more unconstrained endpoints, unclocked registers or loops [lrange $extra 0 3]"
 
 # The file must time the layout as sign-off did: setup met at the slow corner and hold at the fast one.
+# Slack is read to 0.001 ps, since at one digit a slack of -0.017 ps read as -0.0 and passed.
 set judged [dict get {slow max fast min} $::env(READBACK_CORNER)]
 foreach {kind path} {setup max hold min} {
-  with_output_to_variable report [list report_worst_slack -$path -digits 1]
+  with_output_to_variable report [list report_worst_slack -$path -digits 3]
   if {![regexp {worst slack (?:max |min )?(-?[0-9.]+)} $report -> slack]} {
     verdict 0 "worst $kind slack at $::env(READBACK_CORNER): not reported ([string trim $report])"
   } elseif {$path eq $judged} {
