@@ -224,7 +224,7 @@ there.
      - 13,982
 
 The top holds 3.1 times the planned 14,000 cells of its own and 1.5 times the
-28,000 of the locked size (43,089 routed in release 1.2). In release 1.1 the
+28,000 of the locked size (43,309 routed in release 1.2). In release 1.1 the
 routed tile needed 38,534 cells, taps and fillers left out (record
 tile-scan-order), 2,458 of them hold buffers behind the ``cl_flit`` and
 ``eg_flit`` inputs, whose hold was timed from 0 ps after the mean clock
@@ -234,9 +234,9 @@ arrival. Since each input takes the earliest arrival that the top guarantees
 the one delay cell a cluster flit bit on the queue entries' branch) and 288
 hold cells on the scan chains and other register paths (record hold-once).
 Both levels are therefore planned at eight tiles of 36,952 cells and the
-43,089 routed cells of the top's own, 338,705 cells in all (record hold-once,
-release 1.2), in place of the first plan of 230,000 and of the 354,085 of
-release 1.1.
+43,309 routed cells of the top's own, 338,925 cells in all (record
+release-1.2; 43,089 and 338,705 before the stubs of record mouth-stubs), in
+place of the first plan of 230,000 and of the 354,085 of release 1.1.
 
 Pins
 ----

@@ -130,24 +130,24 @@ below.
      - Value
      - Run, commit
    * - Clock arrival at the registers of both levels, from ``clk``
-     - 428.8 to 476.8 ps, skew 48.0 ps
-     - record release-1.1, 0de95d4
+     - 433.6 to 479.0 ps, skew 45.4 ps
+     - record release-1.2, 89955ed
    * - Mean arrival at the top's registers
-     - 455.6 ps
-     - record release-1.1, 0de95d4
+     - 455.1 ps
+     - record release-1.2, 89955ed
    * - Top's registers against the tiles', on average
-     - 8.0 ps after (6.9 ps ahead at the fast corner)
-     - record release-1.1, 0de95d4
+     - 0.3 ps ahead (10.8 ps ahead at the fast corner)
+     - record release-1.2, 89955ed
    * - Port skew of the top, as sign-off measures it
-     - 26.7 ps
-     - record release-1.1, 0de95d4
+     - 21.5 ps
+     - record release-1.2, 89955ed
    * - Tile clock pin: mean latency of the tile's registers behind it, at a
        sharp edge and at a drop's edge
-     - 158.7 ps and about 163 ps
-     - record release-1.1, 0de95d4
+     - 159.1 ps and about 164 ps
+     - record release-1.2, 89955ed
    * - Tile: port skew
-     - 11.7 ps
-     - record release-1.1, 0de95d4
+     - 8.7 ps
+     - record release-1.2, 89955ed
 
 No record gives a figure for ``apb_clk``. Its insertion delay at each corner
 is in the top's Liberty views (``min_clock_tree_path`` and
@@ -267,8 +267,9 @@ The chip must land its bumps, or its own supply layers above the block, on
 the M9 straps at these places. The drop figures below assume this array, and
 a chip that feeds the block in another way must show its own drop.
 
-Sign-off gives the block 193.9 mW at the typical corner in the power virus's
-window, 130.7 mW of it in the eight tiles (record release-1.1, 0de95d4).
+Sign-off gives the block 188.2 mW at the typical corner in the power virus's
+window, 125.6 mW of it in the eight tiles, and 147.9 mW under uniform traffic
+with the tiles at their own uniform power (record release-1.2, 89955ed).
 
 Abstracts
 ---------
@@ -423,7 +424,11 @@ shift, those leave unconstrained the functional endpoints that ``scan_en``
 turns off. Setup must be met at the slow corner and hold at the fast one. The
 read-back must fail on the project's own mode file and on a written file with
 one port renamed, and it is run on both. Its verdicts are in
-``logs/readback/summary.txt``.
+``logs/readback/summary.txt``. In release 1.2 the tile's file of mode func
+gives -0.017 ps of setup at the slow corner on ``up_win[0]``, where sign-off
+gives +0.369 ps (signoff/pending, ``handoff-readback``). A chip that times the
+tile from its hand-off files sees that path 0.017 ps short; the top's files
+agree with sign-off.
 
 The manifest can be checked in the hand-off folder with
 ``grep -v '^#' manifest.txt | sha256sum -c``.
@@ -431,11 +436,12 @@ The manifest can be checked in the hand-off folder with
 Sign-off status
 ---------------
 
-Release 1.1 is commit 0de95d4. One clean ``make signoff`` of it, with the
-release bars of the sign-off command, gave ``SIGNOFF PASS`` at both levels
-and passed every check of the project's own, and the views above come from
-that build (record release-1.1). The table gives each check of that run, with
-the key of the item that stays open in signoff/pending.
+Release 1.2 is commit 89955ed. One clean ``make signoff`` of it gave
+``SIGNOFF PASS`` at both levels and passed every check of the project's own,
+``signoff run --release`` on each level of that build gave ``SIGNOFF PASS``
+with the release bars, and the views above come from that build (record
+release-1.2). The table gives each check of that build, with the key of the
+item that stays open in signoff/pending.
 
 .. list-table::
    :header-rows: 1
@@ -447,13 +453,13 @@ the key of the item that stays open in signoff/pending.
      - Open item
    * - Setup, func, SS
      - 0
-     - +1.2 ps
-     - +21.0 ps
+     - +0.4 ps
+     - +10.2 ps
      -
    * - Hold, func, FF; shift, SS
      - 0
-     - +5.1 ps; +19.3 ps
-     - +3.5 ps; +16.4 ps
+     - +6.0 ps; +9.2 ps
+     - +6.7 ps; +20.3 ps
      -
    * - Slew and capacitance
      - the kit's limits
@@ -462,18 +468,18 @@ the key of the item that stays open in signoff/pending.
      -
    * - Port skew, SS
      - 44.4 ps
-     - 11.7 ps
-     - 26.7 ps
+     - 8.7 ps
+     - 21.5 ps
      -
    * - Static IR drop, power virus, VDD / VSS
      - 0.5% tile, 1.9% top
-     - 0.199% / 0.173%
-     - 1.671% / 1.586%
+     - 0.234% / 0.236%
+     - 1.070% / 1.283%
      -
    * - IR drop of both levels at 1.25 times
      - 3%
      -
-     - 2.34% / 2.20%
+     - 1.63% / 1.90%
      -
    * - DRC, LVS, routing
      - clean
@@ -483,7 +489,7 @@ the key of the item that stays open in signoff/pending.
    * - Flat timing of both levels, func and shift
      - 0
      -
-     - setup +7.1 ps (func SS), hold +0.7 ps (func and shift FF)
+     - setup +0.2 ps (func SS), hold +6.0 ps (func and shift FF)
      -
    * - Scan shift, routed netlists
      - every chain intact
@@ -503,7 +509,7 @@ the key of the item that stays open in signoff/pending.
    * - Global-route overflow of the top
      - none
      -
-     - 3 tracks, cleared by detailed routing
+     - 10 tracks, cleared by detailed routing
      - ``top-overflow``
    * - Cells in a tile's notch
      - none, as the placement checks read the tile
@@ -517,13 +523,17 @@ Margins at the boundary
 The block meets its port budgets with these margins, which a chip that times
 it flat should know:
 
-* Flat hold at the fast corner keeps +0.7 ps, on a cluster input into an
-  ingress queue entry of tile 2 (``cl_flit[868]``). The tile repairs hold
-  behind these inputs with 6 ps of margin, the top repairs it again on the
-  tiles' timing models, which carry no derate, and flat timing adds the
-  derates inside the tile.
-* The top's registers are clocked 8.0 ps after the tiles' on average at
-  the slow corner, and 6.9 ps ahead of them at the fast corner. The
+* Flat setup at the slow corner keeps +0.2 ps, on a cluster port into an
+  ingress queue of tile 7 (``cl_valid[28]``), with the port's input delay
+  of 400 ps.
+* Flat hold at the fast corner keeps +6.0 ps, on a scan path inside tile 1.
+  Through the tile inputs its worst is +7.4 ps behind ``cl_flit`` and
+  +10.0 ps behind ``cl_valid``, both from the chip's cluster ports. The tile
+  times its inputs from the earliest arrivals of Gjovik-XBAR timing budgets
+  (Hold at the tile's inputs), so a chip that drives a cluster port earlier
+  than its minimum input delay of 0 ps takes the hold from this margin.
+* The top's registers are clocked 0.3 ps ahead of the tiles' on average at
+  the slow corner, and 10.8 ps ahead of them at the fast corner, where the
   block's clock alignment reaches no closer with the cells of its lag and
   wait buffers. Every port budget counts from the mean arrival at the top's
   registers.

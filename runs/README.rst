@@ -288,6 +288,16 @@ the stage reached. A dash means the stage does not give the figure.
      - 10 at global route, 0 after detailed route
      - 0 after detailed route
      - 36,952 tile, 43,309 top own; 338,925 in all
+   * - release-1.2
+     - 89955ed
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout (SIGNOFF PASS at both levels, every project check passed), then ``signoff run --release`` on each level (SIGNOFF PASS at both) and ``make handoff`` (its SDC read-back fails on the tile's func file, -0.017 ps)
+     - tile +0.4, top +10.2 (sign-off, func SS); flat +0.2
+     - 0
+     - tile +6.0, top +6.7 (FF); flat +6.0
+     - 10 at global route (top), 0 after detailed route
+     - 0 at both levels
+     - 36,952 tile, 43,309 top own; 338,925 in all
 
 The landing checks (``make check``) passed on commit 057654b in 17 minutes
 from a clean clone: sign-off's lock, design, bench, coverage and mutants at

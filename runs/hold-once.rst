@@ -491,5 +491,6 @@ the build of attempt 10, not committed): the global route kept its 8 tracks
 of overflow, and sign-off's drop check (``--only ir``) gave 0.96% on VSS and
 0.94% on VDD. The ECO then ended 16.2 ps short of setup on the views, on the
 win loop into tile 3 (``up_win[4]``), whose wires at the notch mouth the wall
-pairs displace. Neither the drop nor that path is repaired yet, so release 1.2
-is not declared.
+pairs displace. Neither the drop nor that path was repaired in this record.
+Record mouth-stubs repairs the drop with a stub of each wall pair at the
+notch mouths, and record release-1.2 gives the release from that layout.

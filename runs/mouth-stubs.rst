@@ -73,6 +73,10 @@ first ingress queue, the same kind of path as before (``cl_valid[24]`` into
 tile 6). The flat hold path is a scan path inside tile 1. The ir check asked
 for the pending row of the drop to be removed, which this change does.
 
+A clean build of commit 89955ed, which holds this change, gave the same DEF
+of the top byte for byte and the same figures in its full sign-off (record
+release-1.2).
+
 Weak points
 -----------
 
