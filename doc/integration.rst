@@ -436,12 +436,12 @@ The manifest can be checked in the hand-off folder with
 Sign-off status
 ---------------
 
-Release 1.2 is commit 89955ed. One clean ``make signoff`` of it gave
-``SIGNOFF PASS`` at both levels and passed every check of the project's own,
-``signoff run --release`` on each level of that build gave ``SIGNOFF PASS``
-with the release bars, and the views above come from that build (record
-release-1.2). The table gives each check of that build, with the key of the
-item that stays open in signoff/pending.
+Release 1.2 is commit 89955ed. One clean ``make signoff`` of it gave ``SIGNOFF
+PASS`` at both levels and passed the project's own checks (the size check open
+on the tile's hold cells), ``signoff run --release`` on each level of that
+build gave ``SIGNOFF PASS`` with the release bars, and the views above come
+from that build (record release-1.2). The table gives each check of that
+build, with the key of the item that stays open in signoff/pending.
 
 .. list-table::
    :header-rows: 1
