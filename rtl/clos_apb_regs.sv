@@ -52,7 +52,10 @@ module clos_apb_regs
   logic                copy_idle;
   logic                copy_net_en;
   logic [CLUSTERS-1:0] copy_port_en;
+  logic                captured_net_en;
+  logic [CLUSTERS-1:0] captured_port_en;
   logic                cfg_applied;
+  logic                words_current;
   logic                address_known;
 
   assign index = apb_paddr[11:2];
@@ -141,16 +144,26 @@ module clos_apb_regs
       copy_idle <= 1'b0;
       copy_net_en <= 1'b0;
       copy_port_en <= '0;
+      captured_net_en <= 1'b0;
+      captured_port_en <= '0;
     end else begin
       copy_delivered <= status_delivered;
       copy_losses <= status_losses;
       copy_idle <= status_idle;
       copy_net_en <= status_net_en;
       copy_port_en <= status_port_en;
+      captured_net_en <= send_net_en;
+      captured_port_en <= send_port_en;
     end
   end
 
   assign cfg_applied = copy_net_en == net_en && copy_port_en == port_en;
+
+  // the echo is the word in force before the captured round's load. IDLE also needs the word that
+  // round loaded and the word of the round in progress (the send register) to equal the registers,
+  // so that a word sent since the echo and written over again cannot read as in force.
+  assign words_current = captured_net_en == net_en && captured_port_en == port_en
+                         && send_net_en == net_en && send_port_en == port_en;
 
   // read
   always_comb begin
@@ -159,7 +172,7 @@ module clos_apb_regs
       ID_INDEX: apb_prdata = ID_VALUE;
       CTRL_INDEX: apb_prdata = 32'(net_en);
       PORT_EN_INDEX: apb_prdata = 32'(port_en);
-      STATUS_INDEX: apb_prdata = {30'b0, cfg_applied, copy_idle & cfg_applied};
+      STATUS_INDEX: apb_prdata = {30'b0, cfg_applied, copy_idle & cfg_applied & words_current};
       DELIVERED_INDEX: apb_prdata = copy_delivered;
       LOSSES_INDEX: apb_prdata = copy_losses;
       default: begin

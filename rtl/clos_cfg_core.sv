@@ -22,6 +22,7 @@ module clos_cfg_core
 
   logic                request_synced;
   logic                load;
+  logic                word_seen;
   logic                first_word;
   logic                config_enable;
   logic                config_clk;
@@ -46,11 +47,16 @@ module clos_cfg_core
       acknowledge <= request_synced;
   end
 
+  // the first load after the reset may take a word that the apb side copied before the reset
+  // ended, so the ports open only on the second load, whose word was copied after it
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      word_seen <= 1'b0;
       first_word <= 1'b0;
-    else if (load)
-      first_word <= 1'b1;
+    end else if (load) begin
+      word_seen <= 1'b1;
+      first_word <= word_seen;
+    end
   end
 
   // configuration in force

@@ -36,7 +36,7 @@ module clos_matcher
 
   logic [PORTS-1:0]                  dropped;
   logic [PORTS-1:0][TILES-1:0]       first_kept;
-  logic [TILES-1:0][PORTS-1:0]       first_kept_by_uplink;
+  logic [TILES-1:0][PORTS-1:0]       first_accept_by_uplink;
 
   // requests per uplink
   always_comb begin
@@ -119,12 +119,13 @@ module clos_matcher
     end
     for (int uplink = 0; uplink < TILES; uplink++) begin
       for (int port = 0; port < PORTS; port++) begin
-        first_kept_by_uplink[uplink][port] = first_kept[port][uplink];
+        first_accept_by_uplink[uplink][port] = first_accept[port][uplink];
       end
     end
   end
 
-  // pointers move past an undropped iteration 1 match
+  // pointers move past every accepted iteration 1 match, dropped or not, so that a drop that
+  // recurs in every cycle cannot hold the grant order still
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int uplink = 0; uplink < TILES; uplink++) begin
@@ -135,13 +136,13 @@ module clos_matcher
       end
     end else begin
       for (int uplink = 0; uplink < TILES; uplink++) begin
-        if (|first_kept_by_uplink[uplink]) begin
-          grant_pointer[uplink] <= {first_kept_by_uplink[uplink][PORTS-2:0], first_kept_by_uplink[uplink][PORTS-1]};
+        if (|first_accept_by_uplink[uplink]) begin
+          grant_pointer[uplink] <= {first_accept_by_uplink[uplink][PORTS-2:0], first_accept_by_uplink[uplink][PORTS-1]};
         end
       end
       for (int port = 0; port < PORTS; port++) begin
-        if (|first_kept[port]) begin
-          accept_pointer[port] <= {first_kept[port][TILES-2:0], first_kept[port][TILES-1]};
+        if (|first_accept[port]) begin
+          accept_pointer[port] <= {first_accept[port][TILES-2:0], first_accept[port][TILES-1]};
         end
       end
     end
