@@ -184,11 +184,11 @@ clocks.
 
 At power-up both resets must be asserted for at least their minimum lengths,
 which count cycles of running clocks, and ``rst_n`` must rise no earlier than
-``presetn``. The core takes its first
-configuration word from the APB side, so a core that left reset first could
-open its cluster ports under a power-up value. After ``rst_n`` rises the
-cluster ports stay not ready until the first configuration word has arrived,
-at most 120 ns plus 9 cycles of ``clk``. After ``presetn`` rises
+``presetn``. The core takes its configuration words from the APB side, so a
+core that left reset first could open its cluster ports under a power-up
+value. After ``rst_n`` rises the cluster ports stay not ready until a
+configuration word that the APB side copied after the core reset ended has
+arrived, at most 120 ns plus 9 cycles of ``clk``. After ``presetn`` rises
 ``apb_pready`` rises within 3 cycles of ``pclk``.
 
 Scan

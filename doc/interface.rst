@@ -151,27 +151,31 @@ every cycle, the network must accept at least 0.70 flits per port per cycle.
 Wait bound under a hot spot
 ---------------------------
 
-When every cluster sends only to one slice, each flit is delivered at most
-W = 600 x QUEUE_DEPTH cycles after its handshake (2,400 cycles at QUEUE_DEPTH
-4). The bound is derived in the specification (section Arbitration and the
-wait bound). A cluster whose flits are refused waits at its port, which is not
-counted in W.
+When every cluster sends only to one common slice, each flit is delivered at
+most W = 600 x QUEUE_DEPTH cycles after its handshake (2,400 cycles at
+QUEUE_DEPTH 4). The bound is derived in the specification (section Arbitration
+and the wait bound). A cluster whose flits are refused waits at its port, which
+is not counted in W. Other traffic has no stated bound.
 
 Port enables and idle
 ---------------------
 
 A cluster port accepts flits only while the network enable and its own port
-enable are in force in the core clock domain, the core is out of reset, and the
-first configuration word after the core reset has arrived. Disabling a port
-stops new handshakes at most 70 ns after the write. Flits that are already queued are still delivered.
+enable are in force in the core clock domain, the core is out of reset, and a
+configuration word that the APB side copied after the core reset ended has
+arrived. Enabling a port makes it ready at most 70 ns after the write.
+Disabling a port stops new handshakes at most 70 ns after the write. Flits
+that are already queued are still delivered.
 
-``STATUS.IDLE`` reads 1 only when both of these hold in the last status sample
-from the core: no accepted flit is undelivered, and the configuration in force
-in the core equals ``CTRL`` and ``PORT_EN`` as they are now held. After
-software clears ``CTRL.NET_EN`` and then reads ``STATUS.IDLE`` as 1 (at the
-earliest about 120 ns and at the latest about 190 ns after the write), no
-cluster port accepts a flit until ``CTRL.NET_EN`` is set again, and the network
-holds no flit, so a core reset discards nothing.
+``STATUS.IDLE`` reads 1 only when the last status sample from the core shows
+no accepted flit undelivered, and the configuration in force in the core at
+that sample, the word that its round loaded and the word of the round in
+progress all equal ``CTRL`` and ``PORT_EN`` as they are now held. After
+software clears ``CTRL.NET_EN`` and then reads ``STATUS.IDLE`` as 1 (no
+earlier than 110 ns and, when no cluster presents a flit, at most 160 ns after
+the write, counted between the ``pclk`` edges that end the write and the
+read), no cluster port accepts a flit until ``CTRL.NET_EN`` is set again, and
+the network holds no flit, so a core reset discards nothing.
 
 APB port
 --------
@@ -255,18 +259,18 @@ phase. Addresses are byte addresses of 32-bit registers, and bits 1:0 of
      - middle-switch losses (a flit at a middle switch that is not accepted)
        since the core reset, modulo 2^32
 
-``STATUS.CFG_APPLIED`` is 1 when the configuration in force in the core equals
-``CTRL`` and ``PORT_EN`` in the last status sample. Writes to read-only
+``STATUS.CFG_APPLIED`` is 1 when the configuration in force in the core in the
+last status sample equals ``CTRL`` and ``PORT_EN`` as they are now held. Writes to read-only
 registers are ignored without an error. An access to any other offset reads 0,
 is ignored, and completes with ``apb_pslverr`` 1.
 
 The status registers are copies that the core sends once in every handshake
-round, so they are up to
-90 ns old. ``DELIVERED`` and
+round, so they are up to 90 ns old, plus 5 cycles of ``clk`` counted from the
+slice ports. ``DELIVERED`` and
 ``LOSSES`` count in the core and keep counting while ``CTRL.NET_EN`` is 0. A
 status copy never mixes two samples, except in the first round after a core
-reset that struck while a sample was crossing, where it may show a mix of the
-old sample and zero.
+reset that struck while a sample was crossing, where it may show a mix, bit by
+bit, of the old sample and the first sample after the reset.
 
 Configuration handshake
 -----------------------
@@ -276,8 +280,9 @@ core in a free-running four-phase handshake, and the status word crosses back
 in the same round. The APB side copies its registers at the start of every
 round, so a write needs no handshake of its own and is in force in the core at
 most one full round after the round in which it was made, at most 70 ns
-after the write. One round takes six cycles of ``pclk`` (60 ns). Both copies of the configuration reset to the registers'
-reset values.
+after the write. One round takes six cycles of ``pclk`` (60 ns). Both copies of
+the configuration reset to the registers' reset values. The times in ns hold
+with ``clk`` at 0.888 ns.
 
 Resets
 ------
@@ -293,30 +298,32 @@ Resets
      - Discards every flit in the network (queues, link stages, FIFOs and
        slice output registers), zeroes ``DELIVERED``, ``LOSSES`` and the
        in-flight count, and resets the arbiters. APB registers keep their
-       values. ``cl_ready`` is 0 from at most 3 cycles and ``sl_valid`` from at
-       most 6 cycles after ``rst_n`` falls, until the reset ends.
+       values. ``cl_ready`` is 0 from the third and ``sl_valid`` from the sixth
+       rising edge of ``clk`` after ``rst_n`` falls, until the reset ends.
    * - ``presetn`` alone
      - 4 cycles of ``pclk``
      - Returns ``CTRL`` and ``PORT_EN`` to their reset values, which reach the
-       core within two rounds after the reset ends. Status copies read 0 until
-       the next round. Traffic continues under the configuration in force in
-       the core until the reset values arrive.
+       core at most 120 ns after ``presetn`` rises. While ``clk`` runs, status
+       copies read 0 until the next round. Traffic continues under the
+       configuration in force in the core until the reset values arrive.
    * - both together
      - both lengths, and ``rst_n`` rises no earlier than ``presetn``
      - The whole block starts as after power-up.
 
 At power-up both resets must be asserted, and ``rst_n`` must not rise before
-``presetn``. The core takes its first configuration word from the APB side's
-request register, which holds its power-up value until the APB reset has
-reached it, so a core that left reset first could load a power-up word and
-open its ports about one round before the first written configuration.
+``presetn``. The core takes its configuration words from the APB side's send
+register, which holds its power-up value until the APB reset has reached it,
+so a core that left reset first could load power-up words and open its ports
+before the first written configuration.
 
 The minimum lengths cover the two-stage reset synchronizers and the three-stage
 core reset pipeline, whose equal depth lets every tile and link stage leave
 reset in the same cycle. The reset is taken synchronously, so it needs no clock
-of the other domain. After ``rst_n`` rises the cluster ports stay not ready
-until the first configuration word has arrived, at most two rounds (120 ns)
-plus 9 cycles of ``clk``. After ``presetn`` rises ``apb_pready`` rises
+of the other domain. While ``clk`` is stopped, an APB reset may leave the
+status copies at the last sample, and the reset values reach the core within
+two rounds once ``clk`` runs. After ``rst_n`` rises the cluster ports stay not
+ready until a configuration word that the APB side copied after the core reset
+ended has arrived, at most two rounds (120 ns) plus 9 cycles of ``clk``. After ``presetn`` rises ``apb_pready`` rises
 within 3 cycles of ``pclk``, and an access may start in the first cycle in
 which it is 1. A reset of either side in any cycle of a round is repaired by
 the next round. An APB read during a core reset completes at once and returns

@@ -413,8 +413,9 @@ Cluster port gating
 
 The top passes ``cl_valid[c]`` to the tile and ``cl_ready[c]`` to the port only
 while port c is allowed: the network enable and port enable c of the
-configuration in force in the core are 1, the first configuration word after
-the core reset has arrived, and the synchronized core reset is not asserted.
+configuration in force in the core are 1, the core has loaded two
+configuration words since its reset, and the synchronized core reset is not
+asserted.
 
 Register block and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -431,8 +432,8 @@ status word crosses back, in one free-running four-phase handshake:
    word into the configuration in force, and raises the acknowledge. The echo
    is taken before the load, because a flit accepted under the old word can
    still be in flight when the new word arrives.
-3. The APB side sees the acknowledge, loads the status copy and lowers the
-   request.
+3. The APB side sees the acknowledge, loads the status copy and the word of
+   its send register beside it, and lowers the request.
 4. The core side sees the request low and lowers the acknowledge. The APB side
    sees the acknowledge low and starts the next round.
 
@@ -445,8 +446,19 @@ between two rounds can otherwise show the APB side an acknowledge of 1, 0
 and 1 again, and three transitions then circulate in short rounds until the
 next APB reset. The rule relies on the core answering within one ``pclk``
 cycle, which holds at any ``core_clk`` of 3 ns or less. A round takes
-exactly six ``pclk`` cycles (60 ns). The core side marks the first configuration word
-after a core reset, which releases the cluster ports.
+exactly six ``pclk`` cycles (60 ns).
+
+The first word that the core loads after its reset may have been copied
+before the reset ended, when a round was pending through it. The core
+therefore releases the cluster ports at its second load after the reset, whose
+word was copied after it.
+
+``STATUS.IDLE`` is the copied idle bit while the echo, the word of the
+captured round and the word in the send register all equal ``CTRL`` and
+``PORT_EN``. The echo alone is not enough, because a word that opened ports may have
+been sent after the echo was taken and then written over, and the registers
+would then equal the echo while flits accepted under that word are still in
+the network.
 
 Counters
 ~~~~~~~~
