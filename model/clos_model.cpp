@@ -703,6 +703,15 @@ void Network::allocate(int index)
     int new_entry[PORTS];
     iterate(ingress, 1, none_port, none_uplink, excluded, new_uplink, new_entry);
 
+    // pointers move past every accepted iteration 1 match, dropped or not
+    for (int port = 0; port < PORTS; ++port) {
+        int j = new_uplink[port];
+        if (j < 0)
+            continue;
+        ingress.grant_pointer[j] = (port + 1) % PORTS;
+        ingress.accept_pointer[port] = (j + 1) % TILES;
+    }
+
     // same entry chosen twice: the newer allocation gives way
     for (int port = 0; port < PORTS; ++port) {
         if (new_uplink[port] < 0 || second_uplink[port] < 0 || new_entry[port] != second_entry[port])
@@ -746,15 +755,12 @@ void Network::allocate(int index)
         }
     }
 
-    // pointers move on kept iteration 1 matches only
     for (int port = 0; port < PORTS; ++port) {
         int j = new_uplink[port];
         ingress.first_uplink[port] = j;
         ingress.first_entry[port] = new_entry[port];
         if (j < 0)
             continue;
-        ingress.grant_pointer[j] = (port + 1) % PORTS;
-        ingress.accept_pointer[port] = (j + 1) % TILES;
         ingress.queue[port][new_entry[port]].state = State::sent;
     }
 }
