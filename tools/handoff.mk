@@ -13,15 +13,16 @@ handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .v .lef \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(addsuffix .sdc,$(addprefix .,$(HANDOFF_MODES))))
 HANDOFF_FILES = $(call handoff_files,clos_tile) $(call handoff_files,clos_top)
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
+HANDOFF_PLAIN ?= $(HANDOFF_DIR)-plain
 
 .SECONDARY: $(HANDOFF_LOGS)/clos_tile.spef $(HANDOFF_LOGS)/clos_top.spef
 
-.PHONY: handoff handoff-inputs handoff-readback handoff-readback-bad
+.PHONY: handoff handoff-inputs handoff-readback handoff-readback-bad handoff-derates-bad
 
 handoff:
 	$(MAKE) --no-print-directory handoff-inputs
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/clos_tile $(HANDOFF_DIR)/clos_top $(HANDOFF_LOGS)
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_PLAIN)
+	mkdir -p $(HANDOFF_DIR)/clos_tile $(HANDOFF_DIR)/clos_top $(HANDOFF_LOGS)/derates $(HANDOFF_PLAIN)
 	$(MAKE) --no-print-directory $(HANDOFF_FILES)
 	{ echo "# commit $$(git describe --always --dirty)"; \
 	  echo "# build $(HANDOFF_BUILD)"; \
@@ -31,7 +32,8 @@ handoff:
 	  cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_FILES)); } > $(HANDOFF_DIR)/manifest.txt.new
 	mv $(HANDOFF_DIR)/manifest.txt.new $(HANDOFF_DIR)/manifest.txt
 	cd $(HANDOFF_DIR) && ls -l $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_FILES)) manifest.txt
-	$(MAKE) --no-print-directory handoff-readback handoff-readback-bad
+	cat $(HANDOFF_LOGS)/derates/*.txt
+	$(MAKE) --no-print-directory handoff-readback handoff-readback-bad handoff-derates-bad
 
 # Every input must be there, and each level's final netlist must be the one of its database, so that
 # the GDS and the views come from one run.
@@ -98,18 +100,28 @@ $(HANDOFF_DIR)/clos_top/clos_top_%.spef: $(HANDOFF_LOGS)/clos_top.spef
 	cp $< $@
 
 # Liberty of each corner, one session a corner, since with several corners loaded every model takes the
-# slow clock-to-output. The top's session reads the tile's view of the same corner.
+# slow clock-to-output. The top's session reads the tile's model of the same corner. Each session writes
+# the model first without the level's derates, into $(HANDOFF_PLAIN), and then with them set, for the
+# hand-off. The two must have the same delay arcs and differ in every check arc (scripts/view_derates.py),
+# or the derated model is removed and the target fails.
+# $(1) level, $(2) corner, $(3) model
+handoff_derates = python3 -B scripts/view_derates.py $(HANDOFF_PLAIN)/$(1)_$(2).lib $(3) > $(HANDOFF_LOGS)/derates/$(1)_$(2).log; status=$$?; \
+  grep -E "^(PASS|FAIL)" $(HANDOFF_LOGS)/derates/$(1)_$(2).log | sed "s|^|$(1) $(2) |" > $(HANDOFF_LOGS)/derates/$(1)_$(2).txt; \
+  test $$status = 0 || { cat $(HANDOFF_LOGS)/derates/$(1)_$(2).log; rm -f $(3); exit 1; }
+
 $(HANDOFF_DIR)/clos_tile/clos_tile_%.lib: $(HANDOFF_LOGS)/clos_tile.spef
 	FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$* VIEW_SOURCE=routed VIEW_ODB=$(HANDOFF_ODB_clos_tile) VIEW_SPEF=$< \
-	  VIEW_SDC=constraints/clos_tile.views.sdc VIEW_LIB=$@ \
+	  VIEW_SDC=constraints/clos_tile.views.sdc VIEW_LIB=$(HANDOFF_PLAIN)/clos_tile_$*.lib VIEW_DERATED_LIB=$@ \
 	  $(LAYPNR) -threads 4 -exit flow/clos_tile/views.tcl > $(HANDOFF_LOGS)/clos_tile_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/clos_tile_$*.log; exit 1; }
+	$(call handoff_derates,clos_tile,$*,$@)
 
 $(HANDOFF_DIR)/clos_top/clos_top_%.lib: $(HANDOFF_DIR)/clos_tile/clos_tile_%.lib $(HANDOFF_LOGS)/clos_top.spef
 	FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$* VIEW_TILE_LIB=$< VIEW_ODB=$(HANDOFF_ODB_clos_top) VIEW_SDC=constraints/clos_top.views.sdc \
-	  VIEW_LIB=$@ VIEW_SPEF=$(HANDOFF_LOGS)/clos_top.spef \
+	  VIEW_LIB=$(HANDOFF_PLAIN)/clos_top_$*.lib VIEW_DERATED_LIB=$@ VIEW_SPEF=$(HANDOFF_LOGS)/clos_top.spef \
 	  $(LAYPNR) -threads 4 -exit flow/clos_top/views.tcl > $(HANDOFF_LOGS)/clos_top_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/clos_top_$*.log; exit 1; }
+	$(call handoff_derates,clos_top,$*,$@)
 
 # Each written SDC is read back with the level's netlist and SPEF in sta, one session for each mode and
 # for the slow and the fast corner, with no helper loaded (scripts/sdc_readback.tcl): it must read without
@@ -154,3 +166,16 @@ handoff-readback-bad: $(TIMING_LIB_FILES)
 	grep -q "^FAIL  every port has a minimum and a maximum delay: 1 without" $(HANDOFF_READBACK)/bad/renamed_port.log
 	! ( $(call handoff_readback,clos_top,func,slow,constraints/clos_top.func.sdc,$(HANDOFF_READBACK)/bad/helper.log) )
 	grep -q "^FAIL  sources no other file" $(HANDOFF_READBACK)/bad/helper.log
+
+# The comparison must fail on a derated model with one delay value changed, and on the plain model
+# against itself, whose check arcs carry no derate.
+handoff-derates-bad:
+	mkdir -p $(HANDOFF_LOGS)/derates/bad
+	sed -f tests/cases/handoff_lib_delay_changed.sed $(HANDOFF_DIR)/clos_tile/clos_tile_slow.lib > $(HANDOFF_LOGS)/derates/bad/clos_tile_slow.lib
+	! python3 -B scripts/view_derates.py $(HANDOFF_PLAIN)/clos_tile_slow.lib $(HANDOFF_LOGS)/derates/bad/clos_tile_slow.lib \
+	  > $(HANDOFF_LOGS)/derates/bad/delay_changed.log
+	grep "^FAIL  delay arcs equal: 1 tables differ" $(HANDOFF_LOGS)/derates/bad/delay_changed.log
+	grep -q "^PASS  every constraint table value grows" $(HANDOFF_LOGS)/derates/bad/delay_changed.log
+	! python3 -B scripts/view_derates.py $(HANDOFF_PLAIN)/clos_tile_slow.lib $(HANDOFF_PLAIN)/clos_tile_slow.lib \
+	  > $(HANDOFF_LOGS)/derates/bad/no_derates.log
+	grep "^FAIL  every constraint table value grows" $(HANDOFF_LOGS)/derates/bad/no_derates.log
