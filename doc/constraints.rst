@@ -140,11 +140,16 @@ Timing views
 
 The Liberty views of the tile are written from ``clos_tile.views.sdc``, which
 creates ``core_clk`` and nothing else. A driving cell on the clock port would
-be added to every arc of the view (about 25 ps at the slow corner), and the
-top derates the tile's arcs as it derates its own cells, so derates in the
-view would be counted twice. The file also leaves ``scan_en`` free, so that
-each view holds the arcs of both modes, and the top's case analysis selects
-the mode.
+be added to every arc of the view (about 25 ps at the slow corner). The file
+also leaves ``scan_en`` free, so that each view holds the arcs of both modes,
+and the top's case analysis selects the mode.
+
+The views of the hand-off, and the slow view that the top's layout reads, are
+written after the derate lines of ``clos_tile.common.sdc`` are set, and those
+of the top after the lines of ``clos_top.common.sdc``. The derates (5% early
+and late) then stand in the setup and hold arcs and none in the delay arcs.
+The top or the chip derates the delay arcs as it derates its own cells, and
+sets no derate on the check arcs.
 
 A tile output that is driven by a tie cell gets no arc in the views. The top
 then takes it as an asynchronous start, and the tile inputs and top outputs

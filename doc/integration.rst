@@ -358,7 +358,8 @@ minutes.
    * - ``LEVEL.lef``
      - the abstract
    * - ``LEVEL_CORNER.lib``
-     - the timing model at one corner
+     - the timing model at one corner, with sign-off's derates in its check
+       arcs
    * - ``LEVEL_CORNER.spef``
      - the parasitics of the level's own wires at one corner
    * - ``LEVEL.MODE.sdc``
@@ -396,11 +397,27 @@ one set of extraction rules, so the three SPEF files of a level hold the same
 wires.
 
 The models are written from constraints that create the clocks and nothing
-else (``constraints/clos_top.views.sdc`` and ``clos_tile.views.sdc``). A
-driving cell on a clock port would be added to every arc, and derates in the
-model would be counted again by the chip. ``scan_en`` and ``test_mode`` are
-left free, so one model holds the arcs of both modes, and the chip selects the
-mode by case analysis.
+else (``constraints/clos_top.views.sdc`` and ``clos_tile.views.sdc``), with
+the level's sign-off derates (5% early and late on cells and nets, the
+``set_timing_derate`` lines of its common constraints) set. The model writer
+puts the derates into the setup and hold arcs and the clock's pulse width and
+period checks, and none into the delay arcs. The chip therefore applies its
+own derates to the delay arcs as to any cell, and sets no derate on the
+block's check arcs. The top's check arcs carry the derates of both levels,
+since its session reads the tile's model of the same corner. The clock ports
+have no driving cell, which would be added to every arc. ``scan_en`` and
+``test_mode`` are left free, so one model holds the arcs of both modes, and
+the chip selects the mode by case analysis.
+
+Each session writes its model also without the level's derates, into
+``HANDOFF_PLAIN`` (``build/handoff-plain`` by default, outside the hand-off
+folder), and ``make handoff`` compares the two. Every delay table
+(``cell_rise``, ``cell_fall``, ``rise_transition``, ``fall_transition``) and
+every other attribute must be equal, and every value of every constraint table
+must be larger with the derates. A model that fails is removed and the target
+stops. The comparison must fail on a model with one delay value changed by
+0.001 ps and on the model without derates compared with itself, and it is run
+on both. Its verdicts are in ``logs/derates/``.
 
 For flat timing the top's SPEF is read on the top and the tile's SPEF on each
 copy, with ``read_spef -path gen_tile[t].u_tile``.
@@ -427,8 +444,10 @@ one port renamed, and it is run on both. Its verdicts are in
 ``logs/readback/summary.txt``. In release 1.2 the tile's file of mode func
 gives -0.017 ps of setup at the slow corner on ``up_win[0]``, where sign-off
 gives +0.369 ps (signoff/pending, ``handoff-readback``). A chip that times the
-tile from its hand-off files sees that path 0.017 ps short; the top's files
-agree with sign-off.
+tile from its hand-off files sees that path 0.017 ps short. The top's files
+are read with the tile's models, whose check arcs carry the tile's derates, so
+their slacks come near those of flat timing rather than those of the top's
+sign-off, which reads the tile's views without derates.
 
 The manifest can be checked in the hand-off folder with
 ``grep -v '^#' manifest.txt | sha256sum -c``.

@@ -37,12 +37,9 @@ foreach slew {0 10 20 30 40 50 60 80 100} {
 }
 close $handle
 
-# For the top's layout, the slow corner's session also writes a view with sign-off's on-chip variation
-# derates inside the tile (the set_timing_derate lines of the tile's constraints). They enter its setup
-# and hold arcs; its clock-to-output arcs come out as without them, and the top's own derates apply to
-# those as to any cell. Without them, a path from the top into a tile read up to 36 ps better on the
-# views than in flat timing, 5% of its share inside the tile, and the top's ECO closed to views that
-# flat timing then missed by 4.7 to 9.9 ps (record hold-once). The views of the hand-off carry no derate.
+# A second model with sign-off's derates (the tile's set_timing_derate lines) set, its library named
+# after its file. The derates enter its check arcs alone, and its delay arcs come out as in the first
+# model. The top's layout reads the slow one, and the hand-off ships one for each corner.
 if {[info exists ::env(VIEW_DERATED_LIB)]} {
   set handle [open [file join [file dirname [info script]] .. .. constraints clos_tile.common.sdc]]
   set derates 0
@@ -56,5 +53,5 @@ if {[info exists ::env(VIEW_DERATED_LIB)]} {
   if {$derates != 4} {
     error "views: $derates derates in the tile's constraints, 4 expected"
   }
-  write_timing_model -library_name clos_tile_$::env(VIEW_CORNER)_derated -cell_name clos_tile $::env(VIEW_DERATED_LIB)
+  write_timing_model -library_name [file rootname [file tail $::env(VIEW_DERATED_LIB)]] -cell_name clos_tile $::env(VIEW_DERATED_LIB)
 }

@@ -18,3 +18,19 @@ set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 
 write_timing_model -library_name clos_top_$::env(VIEW_CORNER) -cell_name clos_top $::env(VIEW_LIB)
+
+# The model for the hand-off, with sign-off's derates (the top's set_timing_derate lines) set on top of
+# the tile's in its own model, its library named after its file. The derates enter the check arcs alone.
+set handle [open [file join [file dirname [info script]] .. .. constraints clos_top.common.sdc]]
+set derates 0
+foreach line [split [read $handle] \n] {
+  if {[string match "set_timing_derate *" $line]} {
+    eval $line
+    incr derates
+  }
+}
+close $handle
+if {$derates != 4} {
+  error "views: $derates derates in the top's constraints, 4 expected"
+}
+write_timing_model -library_name [file rootname [file tail $::env(VIEW_DERATED_LIB)]] -cell_name clos_top $::env(VIEW_DERATED_LIB)
