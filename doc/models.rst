@@ -7,7 +7,7 @@ latency and waits, and two Murphi models check the message protocol and the
 ingress matcher exhaustively at small sizes. ``make -C model model`` builds and
 runs all of them, writes the logs and a summary to ``build/model/``, and fails
 if any check fails. It needs g++, gcc and Rumur (Debian package rumur), and takes
-about five minutes.
+about four minutes.
 
 Cycle model
 -----------
@@ -17,9 +17,10 @@ at QUEUE_DEPTH entries per port and EGRESS_DEPTH 6, and updates all of them at
 each rising edge of ``clk`` as the dispatch pipeline describes, from the
 handshake at E0 to the slice output register at E6. A new allocation starts in
 every cycle, the same-entry conflict drops the match of the newer allocation,
-and the middle switches keep their pointer, lost flags, reserved flag and credit
-counter. Each cluster holds its flit until the handshake, as the interface
-requires.
+the grant and accept pointers move past every match accepted in iteration 1,
+dropped or not, and the middle switches keep their pointer, lost flags, reserved
+flag and credit counter. Each cluster holds its flit until the handshake, as the
+interface requires.
 
 Every run drains the network at the end and checks that every accepted flit
 was delivered exactly once at the slice that its header names, that no credit
@@ -51,6 +52,9 @@ egress switch.
    * - ``--slice``
      - 0
      - slice of the hot spot
+   * - ``--map``
+     - none
+     - cluster and slice pairs of the ``fixed`` pattern (``12:23,13:23,14:18``)
    * - ``--conflict``
      - ``drop-new``
      - rule for the same-entry conflict, for experiments
@@ -75,8 +79,14 @@ egress switch.
      - the n-th flit of cluster 4i + p goes to slice 4((i + p + n) mod 8) + p
      - no two flits meet at a middle switch egress link
    * - ``hotspot``
-     - every cluster sends only to one slice
+     - every cluster sends only to one common slice
      - no flit waits more than W = 600 x QUEUE_DEPTH cycles
+   * - ``fixed``
+     - each cluster named in ``--map`` presents a flit in every cycle to its own
+       slice, and the other clusters are idle
+     - every flit is delivered, and none waits more than W from its handshake,
+       the drain included. The handshakes and the worst wait of each cluster
+       are reported.
    * - ``starve``
      - one egress link with unlimited credit, a flit of ingress switch 2 that
        loses to ingress switch 0, and competitors of ingress switches 0 and 7
@@ -93,17 +103,17 @@ The figures at the three depths are:
      - QUEUE_DEPTH 5
      - QUEUE_DEPTH 6
    * - uniform accepted flits per port per cycle
-     - 0.704
-     - 0.754
-     - 0.763
+     - 0.706
+     - 0.755
+     - 0.764
    * - collisions per flit
-     - 0.113
-     - 0.187
+     - 0.112
+     - 0.190
      - 0.185
    * - credit and reserved losses per flit
      - 0.020
-     - 0.086
-     - 0.109
+     - 0.089
+     - 0.113
    * - idle latency (cycles)
      - 6
      - 6
@@ -113,24 +123,33 @@ The figures at the three depths are:
      - 1.00
      - 1.00
    * - hot spot worst wait found (cycles)
-     - 453
-     - 415
-     - 466
+     - 471
+     - 505
+     - 524
+   * - fixed traffic worst wait (cycles)
+     - 78
+     - 84
+     - 87
    * - W (cycles)
      - 2,400
      - 3,000
      - 3,600
 
-At QUEUE_DEPTH 4 the goal of 0.70 is met with 0.6% to spare. An entry is held
-5.68 cycles on average, of which 0.53 cycles are retries after losses and 0.15
+At QUEUE_DEPTH 4 the goal of 0.70 is met with 0.8% to spare. An entry is held
+5.67 cycles on average, of which 0.53 cycles are retries after losses and 0.14
 cycles are waits for a match. The virus flits all leave on their preferred
 middle switches and never meet, so the virus runs at the cap of QUEUE_DEPTH / 5
 at depth 4, and at one flit per cycle at depths 5 and 6. The worst hot-spot
 waits are at most a fifth of W and below the bound of 544 x QUEUE_DEPTH + 54
 cycles that the specification derives. In the starve case the flit of ingress
 switch 2 waits at most 8 cycles, while a pointer that only moves past the winner
-starves it in 24 of 128 cases. The runs and the experiments behind these figures
-are recorded in Reference model and Murphi runs.
+starves it in 24 of 128 cases. The fixed run sends clusters 12 and 13 to slice 23
+and cluster 14 to slice 18. Ingress switch 3 then drops the iteration 1 match of
+port 2 in about two cycles of three at QUEUE_DEPTH 5 and 6. Pointers that moved
+only on kept matches would stand still under these drops and, at QUEUE_DEPTH 6,
+hold two flits of cluster 12 until the drain. The runs and the experiments
+behind these figures are recorded in Reference model and Murphi runs and in
+Matcher pointers.
 
 Readings fixed by the models
 ----------------------------
@@ -210,15 +229,15 @@ requires that the queue can drain from every reachable state.
    * - ``protocol``
      - as above
      - 1,872,896
-     - 69 s
+     - 77 s
    * - ``matcher``, ``matcher_noreset``
      - port 0 with 2 entries, port 1 with 1 entry, 2 egress switches
-     - 516,350
-     - 20 s, 51 s
+     - 337,902
+     - 14 s, 39 s
    * - ``matcher_one_egress``, ``matcher_one_egress_noreset``
      - both ports with 2 entries, 1 egress switch
-     - 691,346
-     - 26 s, 79 s
+     - 428,214
+     - 18 s, 51 s
 
 Neither model has found a fault in the rules. Seeded faults (an unresolved
 same-entry conflict, an empty request for all-zero availability, a second

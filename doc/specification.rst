@@ -273,8 +273,8 @@ entry, the match of allocation n + 1 for that port is dropped, and its port
 and uplink are free again in its iteration 2. The round-robin pointers are
 registered as one-hot masks, and reset to port 0 and uplink 0. Both iterations
 use the same pointers. A grant pointer moves past a port and an accept
-pointer past an uplink only on an accepted match in iteration 1, which is not
-dropped.
+pointer past an uplink on every match accepted in iteration 1, whether or not
+it is then dropped.
 
 The match register of each uplink holds a valid bit, the port and the entry.
 In the next cycle the port read multiplexer selects the entry and the 4-to-8

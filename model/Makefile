@@ -22,7 +22,7 @@ rumur-installed:
 
 # reference model runs
 REFERENCE := idle4 idle5 idle6 uniform4 uniform5 uniform6 virus4 virus5 virus6 \
-	hotspot4 hotspot5 hotspot6 hotspot4_near starve
+	hotspot4 hotspot5 hotspot6 hotspot4_near fixed4 fixed5 fixed6 starve
 
 ARGS_idle4 := --pattern idle --queue-depth 4 --cycles 20000
 ARGS_idle5 := --pattern idle --queue-depth 5 --cycles 20000
@@ -38,7 +38,15 @@ ARGS_hotspot5 := --pattern hotspot --queue-depth 5 --cycles $(CYCLES) --slice 0
 ARGS_hotspot6 := --pattern hotspot --queue-depth 6 --cycles $(CYCLES) --slice 0
 
 # offered load just above the slice rate, where the hot spot waited longest
-ARGS_hotspot4_near := --pattern hotspot --queue-depth 4 --cycles 200000 --slice 13 --rate 0.035 --seed 2
+ARGS_hotspot4_near := --pattern hotspot --queue-depth 4 --cycles 200000 --slice 13 --rate 0.035 --seed 3
+
+# clusters 12 and 13 to one slice and 14 to another, where pointers that ignore a dropped
+# match starve a port of tile 3
+FIXED_MAP := 12:23,13:23,14:18
+ARGS_fixed4 := --pattern fixed --queue-depth 4 --cycles $(CYCLES) --map $(FIXED_MAP)
+ARGS_fixed5 := --pattern fixed --queue-depth 5 --cycles $(CYCLES) --map $(FIXED_MAP)
+ARGS_fixed6 := --pattern fixed --queue-depth 6 --cycles $(CYCLES) --map $(FIXED_MAP)
+
 ARGS_starve := --pattern starve --cycles 20000
 
 $(BUILD) $(BUILD)/murphi:
@@ -104,7 +112,7 @@ murphi: $(MURPHI:%=$(BUILD)/murphi_%.log)
 $(BUILD)/summary.txt: reference murphi
 	{ for run in $(REFERENCE); do \
 	    printf '%-16s' $$run; \
-	    grep -E '^(accepted_per_port|collisions_per_flit|credit_losses_per_flit|reserved_losses_per_flit|meetings|latency_max|wait_bound|starve_worst_wait|plain_round_robin_starved_cases) ' \
+	    grep -E '^(accepted_per_port|collisions_per_flit|credit_losses_per_flit|reserved_losses_per_flit|meetings|latency_max|worst_wait|wait_bound|starve_worst_wait|plain_round_robin_starved_cases) ' \
 	      $(BUILD)/reference_$$run.log | tr '\n' ' '; \
 	    echo; \
 	  done; \

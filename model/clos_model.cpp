@@ -4,6 +4,7 @@
 #include <deque>
 #include <fstream>
 #include <random>
+#include <sstream>
 #include <string>
 #include <vector>
 
@@ -40,6 +41,7 @@ struct Config {
     bool plain_round_robin = false;
     bool early_second = false;
     std::string conflict = "drop-new";
+    std::vector<int> map = std::vector<int>(CLUSTERS, -1);
     bool verbose = false;
     std::string trace;
     std::string command;
@@ -205,6 +207,8 @@ struct Stats {
     long latency_min = 1L << 40;
     long latency_max = 0;
     int most_losses = 0;
+    long handshakes[CLUSTERS] = {};
+    long worst_wait[CLUSTERS] = {};
 };
 
 class Network {
@@ -234,6 +238,7 @@ public:
     long edge = 0;
     long errors = 0;
     bool measuring = false;
+    bool draining = false;
     bool injecting = true;
     long virus_index[CLUSTERS] = {};
     bool tracing = false;
@@ -289,6 +294,8 @@ int Network::next_slice(int cluster)
     const std::string& pattern = config.pattern;
     if (pattern == "hotspot")
         return config.hot_slice;
+    if (pattern == "fixed")
+        return config.map[cluster];
     if (pattern == "virus") {
         int i = cluster / PORTS;
         int p = cluster % PORTS;
@@ -302,6 +309,8 @@ void Network::present_flits()
 {
     for (int cluster = 0; cluster < CLUSTERS; ++cluster) {
         if (pending_valid[cluster] || !injecting)
+            continue;
+        if (config.pattern == "fixed" && config.map[cluster] < 0)
             continue;
         if (config.pattern == "idle") {
             if (edge < idle_next || cluster != idle_cluster)
@@ -336,6 +345,10 @@ void Network::deliver(const Flit& flit, int slice)
     ++delivered_total;
     if (tracing)
         deliveries.push_back(Delivery{edge, slice, flit});
+    if (measuring || draining) {
+        long& worst = stats.worst_wait[flit.source];
+        worst = std::max(worst, edge - flit.born);
+    }
     if (!measuring)
         return;
     long latency = edge - flit.born;
@@ -552,8 +565,10 @@ void Network::step_ingress(int index)
         entry.flit.born = edge;
         entry.waiting_since = edge;
         pending_valid[cluster] = false;
-        if (measuring)
+        if (measuring) {
             ++stats.accepted;
+            ++stats.handshakes[cluster];
+        }
     }
 
     compute_requests(index);
@@ -703,7 +718,8 @@ void Network::allocate(int index)
     int new_entry[PORTS];
     iterate(ingress, 1, none_port, none_uplink, excluded, new_uplink, new_entry);
 
-    // pointers move past every accepted iteration 1 match, dropped or not
+    // pointers move past every accepted iteration 1 match, dropped or not. A drop that
+    // recurs in every cycle would otherwise hold the grant order still and starve a port.
     for (int port = 0; port < PORTS; ++port) {
         int j = new_uplink[port];
         if (j < 0)
@@ -755,6 +771,7 @@ void Network::allocate(int index)
         }
     }
 
+    // iteration 1 register
     for (int port = 0; port < PORTS; ++port) {
         int j = new_uplink[port];
         ingress.first_uplink[port] = j;
@@ -855,6 +872,24 @@ bool write_trace(const Config& config, const Network& network)
     return !out.fail();
 }
 
+// cluster:slice pairs, each cluster at most once
+bool parse_map(const std::string& text, std::vector<int>& map)
+{
+    std::stringstream pairs(text);
+    std::string pair;
+    while (std::getline(pairs, pair, ',')) {
+        size_t colon = pair.find(':');
+        if (colon == std::string::npos)
+            return false;
+        int cluster = std::stoi(pair.substr(0, colon));
+        int slice = std::stoi(pair.substr(colon + 1));
+        if (cluster < 0 || cluster >= CLUSTERS || slice < 0 || slice >= CLUSTERS || map[cluster] >= 0)
+            return false;
+        map[cluster] = slice;
+    }
+    return true;
+}
+
 bool parse(int argc, char** argv, Config& config)
 {
     for (int index = 1; index < argc; ++index) {
@@ -895,17 +930,24 @@ bool parse(int argc, char** argv, Config& config)
             config.conflict = value;
         else if (option == "--trace")
             config.trace = value;
-        else
+        else if (option == "--map") {
+            if (!parse_map(value, config.map))
+                return false;
+        } else
             return false;
     }
-    const std::string patterns[] = {"uniform", "virus", "hotspot", "starve", "idle"};
+    const std::string patterns[] = {"uniform", "virus", "hotspot", "fixed", "starve", "idle"};
     if (std::find(std::begin(patterns), std::end(patterns), config.pattern) == std::end(patterns))
+        return false;
+    bool mapped = std::any_of(config.map.begin(), config.map.end(), [](int slice) { return slice >= 0; });
+    if (mapped != (config.pattern == "fixed"))
         return false;
     const std::string conflicts[] = {"drop-new", "drop-second", "partition", "substitute"};
     if (std::find(std::begin(conflicts), std::end(conflicts), config.conflict) == std::end(conflicts))
         return false;
     // the testbench replays a trace with every cluster saturated
-    if (!config.trace.empty() && (config.rate < 1.0 || config.pattern == "idle" || config.pattern == "starve"))
+    if (!config.trace.empty() && (config.rate < 1.0 || config.pattern == "idle" || config.pattern == "starve"
+                                  || config.pattern == "fixed"))
         return false;
     return config.queue_depth >= 1 && config.queue_depth <= 16 && config.cycles > 0
         && config.hot_slice >= 0 && config.hot_slice < CLUSTERS;
@@ -918,8 +960,9 @@ int main(int argc, char** argv)
     Config config;
     if (!parse(argc, argv, config)) {
         std::fprintf(stderr,
-                     "usage: clos_model [--queue-depth N] [--pattern uniform|virus|hotspot|starve|idle]\n"
+                     "usage: clos_model [--queue-depth N] [--pattern uniform|virus|hotspot|fixed|starve|idle]\n"
                      "                  [--cycles N] [--warmup N] [--seed N] [--rate F] [--slice S]\n"
+                     "                  [--map CLUSTER:SLICE,...]\n"
                      "                  [--conflict drop-new|drop-second|partition|substitute]\n"
                      "                  [--plain-round-robin] [--early-second] [--verbose] [--trace FILE]\n");
         return 2;
@@ -941,6 +984,7 @@ int main(int argc, char** argv)
     long drain = 0;
     const long drain_limit = 100000;
     network.injecting = false;
+    network.draining = true;
     while (network.in_flight() > 0 && drain < drain_limit) {
         network.run(1, false);
         ++drain;
@@ -1005,6 +1049,21 @@ int main(int argc, char** argv)
     if (config.pattern == "hotspot") {
         std::printf("wait_bound %ld\n", bound);
         check("hotspot_wait", stats.latency_max <= bound);
+    }
+
+    // waits from the handshake, drain included, so a flit held back to the end still counts
+    if (config.pattern == "fixed") {
+        long worst = 0;
+        for (int cluster = 0; cluster < CLUSTERS; ++cluster) {
+            if (config.map[cluster] < 0)
+                continue;
+            std::printf("cluster %d slice %d handshakes %ld worst_wait %ld\n", cluster, config.map[cluster],
+                        stats.handshakes[cluster], stats.worst_wait[cluster]);
+            worst = std::max(worst, stats.worst_wait[cluster]);
+        }
+        std::printf("worst_wait %ld\n", worst);
+        std::printf("wait_bound %ld\n", bound);
+        check("fixed_wait", worst <= bound && network.in_flight() == 0);
     }
     return pass ? 0 : 1;
 }

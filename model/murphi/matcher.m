@@ -307,6 +307,14 @@ begin
   -- iteration 1 of the next allocation
   iterate(1, no_port, no_uplink, next);
 
+  -- pointers move past every accepted iteration 1 match, dropped or not
+  for q: port_t do
+    if next[q].valid then
+      grant_pointer[next[q].uplink] := (q + 1) % PORTS;
+      accept_pointer[q] := (next[q].uplink + 1) % UPLINKS;
+    end;
+  end;
+
   -- same entry chosen twice: the newer allocation gives way
   for q: port_t do
     if next[q].valid & second[q].valid then
@@ -339,11 +347,9 @@ begin
     end;
   end;
 
-  -- pointers move on kept iteration 1 matches only
+  -- iteration 1 register
   for q: port_t do
     if next[q].valid then
-      grant_pointer[next[q].uplink] := (q + 1) % PORTS;
-      accept_pointer[q] := (next[q].uplink + 1) % UPLINKS;
       choose(q, next[q].entry);
     end;
   end;
