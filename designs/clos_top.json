@@ -66,14 +66,14 @@
       "+test=uniform",
       "+test=idle",
       "+test=workload",
-      "+test=hotspot",
+      "+test=hotspot,egress_sweep",
       "+test=apb",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=both_reset",
+      "+test=both_reset,reset_enable",
       "+test=reference",
-      "+test=idle_disable",
-      "+test=starve"
+      "+test=idle_disable,idle_race",
+      "+test=starve,grant_turns"
     ]
   },
   "spec": "doc/specification.rst",

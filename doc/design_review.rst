@@ -6,7 +6,8 @@ it, each working concrete cases through it. The table keeps each finding that
 held, its severity, the fix and the test or run that covers it. A second review
 of the plan added R1 to R4. C1 to C9 are faults of the layout flow that the
 full sign-off runs of both levels found, and C10 one of area and power that
-the hold cells of release 1.1 showed.
+the hold cells of release 1.1 showed. P1 to P3 are faults of the RTL that
+cases at the ports of release 1.2 found.
 
 .. list-table::
    :header-rows: 1
@@ -248,3 +249,38 @@ the hold cells of release 1.1 showed.
        reads them.
      - Record hold-once, project checks ``sizes``, ``power`` and
        ``flat-timing``.
+   * - P1
+     - Software opens the ports, closes them again 20 ns later and reads
+       ``STATUS`` 30 ns after that. The last status copy still holds the echo
+       of the closed word, which equals the registers again, so ``IDLE``
+       reads 1 while the core has loaded the open word and about 200 accepted
+       flits are in the network. A core reset then discards them.
+     - high
+     - ``IDLE`` also needs the word of the last captured round and the word
+       in the send register to equal ``CTRL`` and ``PORT_EN``.
+     - Testbench run idle_race (a port enable, a control and an APB reset
+       form).
+   * - P2
+     - A ``PORT_EN`` write during a core reset is copied only at the start of
+       the next round, while a round copied before the write is pending
+       through the reset. The first load after the reset takes that old word
+       and opens the disabled port, which accepts flits about 200 ns after
+       the write.
+     - high
+     - The core opens the cluster ports only at its second load after the
+       reset, whose word was copied after the reset ended.
+     - Testbench run reset_enable (writes at a range of times around the
+       reset edges).
+   * - P3
+     - At ``QUEUE_DEPTH`` 6 two ports of a tile that send to one slice, with a
+       third port on another, drop the iteration 1 match of one port in every
+       cycle, because iteration 2 chose the same entry. The pointers moved
+       only on kept matches, so the grant order froze and the other port
+       waited for as long as the traffic lasted.
+     - high
+     - The grant and accept pointers move past every accepted iteration 1
+       match, dropped or not, in the specification, the cycle model, the
+       Murphi model and the RTL.
+     - Testbench run grant_turns at depths 4 and 6 (the bench built at
+       depth 6 in the landing checks),
+       the cycle model's fixed-destination runs, record matcher-pointers.

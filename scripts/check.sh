@@ -34,6 +34,7 @@ signoff_step() {
 # function
 signoff_step tile-function signoff/clos_tile.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/check/signoff-tile-function
 signoff_step top-function signoff/clos_top.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/check/signoff-top-function
+step top-depth6 make sim-depth6-verilator sim-depth6
 
 # tile through global placement
 step tile-place make place-tile

@@ -35,6 +35,7 @@ module clos_top_tb;
   localparam realtime READY_NS = 2.0 * ROUND_NS;
   localparam int READY_CYCLES = 9;
   localparam realtime APB_READY_NS = 3.0 * PCLK_PERIOD;
+  localparam realtime IDLE_EARLIEST_NS = 110.0;
 
   // ports
   logic clk = 1'b0;
@@ -151,13 +152,14 @@ module clos_top_tb;
   endfunction
 
   // traffic settings
-  typedef enum int {DEST_RANDOM, DEST_SWEEP, DEST_VIRUS, DEST_FIXED, DEST_SPREAD} dest_rule_t;
+  typedef enum int {DEST_RANDOM, DEST_SWEEP, DEST_VIRUS, DEST_FIXED, DEST_SPREAD, DEST_ROUTE, DEST_EGRESS} dest_rule_t;
 
   logic [CLUSTERS-1:0] gen_sources = '0;
   int gen_rate = 0;
   int gen_replace = 0;
   dest_rule_t gen_dest_rule = DEST_RANDOM;
   int gen_fixed_dest = 0;
+  int gen_route [CLUSTERS];
   int gen_limit = 0;
   bit gen_virus_data = 1'b0;
   int gen_period = 1;
@@ -175,6 +177,9 @@ module clos_top_tb;
   realtime last_handshake [CLUSTERS];
   longint in_flight [CLUSTERS];
   realtime ready_from [CLUSTERS];
+  realtime closed_after [CLUSTERS];
+  realtime closing_write = 0.0;
+  bit closing_reported = 1'b0;
 
   // scoreboard
   longint pending [logic [FLIT_WIDTH-1:0]];
@@ -211,6 +216,8 @@ module clos_top_tb;
       last_handshake[c] = 0.0;
       in_flight[c] = 0;
       ready_from[c] = NEVER;
+      closed_after[c] = NEVER;
+      gen_route[c] = 0;
       source_wait_max[c] = 0;
       slice_deliveries[c] = 0;
       pattern[c] = '0;
@@ -277,6 +284,11 @@ module clos_top_tb;
   function automatic void accept_flit(int c, logic [FLIT_WIDTH-1:0] flit);
     if (forbidden[c])
       fail($sformatf("cluster port %0d accepted a flit while it is disabled or the network is off", c));
+    if ($realtime - period_ns / 2.0 > closed_after[c] && !closing_reported) begin
+      fail($sformatf("cluster port %0d accepted a flit %.1f ns after the write that disabled it", c,
+                     $realtime - period_ns / 2.0 - closing_write));
+      closing_reported = 1'b1;
+    end
     if (pending.exists(flit))
       fail($sformatf("testbench made the flit %h twice", flit));
     pending[flit] = cycle;
@@ -366,6 +378,8 @@ module clos_top_tb;
       DEST_VIRUS: dest = 4 * ((c / 4 + c % 4 + n) % 8) + (c + n / VIRUS_STEP) % 4;
       DEST_FIXED: dest = gen_fixed_dest;
       DEST_SPREAD: dest = PORTS * ((c / PORTS + n) % TILES) + (c + n) % PORTS;
+      DEST_ROUTE: dest = gen_route[c];
+      DEST_EGRESS: dest = PORTS * gen_fixed_dest + int'(traffic_random() % PORTS);
       default: dest = int'(traffic_random() % CLUSTERS);
     endcase
     return dest;
@@ -488,7 +502,10 @@ module clos_top_tb;
     end
 
   realtime last_write_edge = 0.0;
+  realtime last_read_edge = 0.0;
   realtime last_read_sample = 0.0;
+  int pending_at_read = 0;
+  longint accepted_at_read = 0;
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic error, input bit at_once = 1'b0);
@@ -514,11 +531,15 @@ module clos_top_tb;
     rdata = apb_prdata;
     error = apb_pslverr;
     last_read_sample = $realtime;
+    pending_at_read = pending.size();
+    accepted_at_read = accepted_total;
     if ($isunknown(error) || (!write && $isunknown(rdata)))
       fail($sformatf("APB access to %h returns unknown data %h or error %b", address, rdata, error));
     @(posedge pclk);
     if (write)
       last_write_edge = $realtime;
+    else
+      last_read_edge = $realtime;
     @(negedge pclk);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -552,7 +573,7 @@ module clos_top_tb;
         ready_from[c] = from;
   endfunction
 
-  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input bit at_once = 1'b0);
     logic [31:0] unused;
     logic error;
     logic [CLUSTERS-1:0] old_allowed;
@@ -565,7 +586,7 @@ module clos_top_tb;
       port_en_value = data;
     if (enables)
       stop_ports(old_allowed & ~allowed_ports());
-    apb_access(1'b1, address, data, unused, error);
+    apb_access(1'b1, address, data, unused, error, at_once);
     if (error !== 1'b0)
       fail($sformatf("write of %h to %h completes with apb_pslverr", data, address));
     if (enables)
@@ -1267,6 +1288,246 @@ module clos_top_tb;
       fail("LOSSES reads 0 after the starvation pattern");
   endtask
 
+  // every cluster to the slices of one egress switch, so that all eight ingress switches meet at each middle
+  // switch's link to it, one egress switch after another
+  task automatic test_egress_sweep();
+    for (int e = 0; e < TILES; e++) begin
+      start_traffic(256, 0);
+      gen_dest_rule = DEST_EGRESS;
+      gen_fixed_dest = e;
+      wait_cycles(300);
+    end
+    stop_traffic();
+    drain_network("egress sweep");
+  endtask
+
+  // ports that a write has disabled
+  task automatic close_ports(input logic [CLUSTERS-1:0] ports, input realtime written, input realtime limit);
+    closing_write = written;
+    closing_reported = 1'b0;
+    for (int c = 0; c < CLUSTERS; c++)
+      if (ports[c])
+        closed_after[c] = limit;
+  endtask
+
+  task automatic open_ports();
+    for (int c = 0; c < CLUSTERS; c++)
+      closed_after[c] = NEVER;
+  endtask
+
+  // ports or network opened for about a round and closed again, STATUS polled from the close
+  realtime idle_close_ns_min = NEVER;
+
+  // The earliest idle read is stated for a clear of CTRL.NET_EN, and holds only when the opening word reached
+  // the core, seen by a handshake.
+  task automatic poll_idle(input realtime closed, input longint accepted_before, input bit network,
+                           input string what);
+    logic [31:0] status;
+    longint accepted_at_idle;
+    close_ports(ALL_PORTS, closed, closed + IN_FORCE_NS);
+    do begin
+      reg_read(ADDR_STATUS, status, 1'b1);
+      if (status[0] && pending_at_read > 0)
+        fail($sformatf("%s: STATUS reads %h %.1f ns after the close with %0d flits undelivered", what, status,
+                       last_read_edge - closed, pending_at_read));
+      else if (status[0] && network && accepted_total > accepted_before
+               && last_read_edge - closed < IDLE_EARLIEST_NS)
+        fail($sformatf("%s: STATUS.IDLE reads 1 %.1f ns after the close", what, last_read_edge - closed));
+    end while (!status[0] && last_read_edge - closed < 16.0 * ROUND_NS);
+    accepted_at_idle = accepted_at_read;
+    if (!status[0])
+      fail($sformatf("%s: STATUS still %h %.0f ns after the close", what, status, last_read_edge - closed));
+    else if (network && accepted_total > accepted_before && last_read_edge - closed < idle_close_ns_min)
+      idle_close_ns_min = last_read_edge - closed;
+
+    // nothing enters once idle has been read, and a core reset finds nothing to discard
+    expect_no_discard = status[0];
+    core_reset(16);
+    #(4.0 * ROUND_NS);
+    expect_no_discard = 1'b0;
+    if (status[0] && accepted_total > accepted_at_idle)
+      fail($sformatf("%s: %0d flits accepted after STATUS.IDLE read 1", what, accepted_total - accepted_at_idle));
+    if (cl_ready != '0)
+      fail($sformatf("%s: cl_ready is %h after the core reset", what, cl_ready));
+    forbidden = ALL_PORTS;
+    open_ports();
+  endtask
+
+  // A word that is in force for a single round is caught only when a round starts between the two writes,
+  // so each case is tried until the network has opened twice.
+  task automatic test_idle_race();
+    string cases [3];
+    cases = '{"PORT_EN set and cleared 20 ns apart", "CTRL.NET_EN set and cleared 20 ns apart",
+              "CTRL.NET_EN cleared at once after an APB reset"};
+    start_traffic(256, 0);
+    foreach (cases[k]) begin
+      int opened;
+      int tries;
+      longint most;
+      if (k == 0)
+        configure(1'b1, '0, "ports off");
+      else
+        configure(1'b0, ALL_PORTS, "network off");
+      opened = 0;
+      most = 0;
+      for (tries = 0; tries < 12 && opened < 2; tries++) begin
+        longint accepted_before;
+        wait_status(STATUS_IDLE | STATUS_APPLIED, 16 * ROUND_NS, cases[k]);
+        repeat (tries % 6) @(negedge pclk);
+        accepted_before = accepted_total;
+        forbidden = '0;
+        case (k)
+          0: begin
+            reg_write(ADDR_PORT_EN, ALL_PORTS);
+            reg_write(ADDR_PORT_EN, '0, 1'b1);
+          end
+          1: begin
+            reg_write(ADDR_CTRL, 32'h1);
+            reg_write(ADDR_CTRL, 32'h0, 1'b1);
+          end
+          default: begin
+            apb_reset();
+            wait_apb_ready();
+            reg_write(ADDR_CTRL, 32'h0, 1'b1);
+          end
+        endcase
+        poll_idle(last_write_edge, accepted_before, k > 0, cases[k]);
+        if (accepted_total > accepted_before)
+          opened++;
+        if (accepted_total - accepted_before > most)
+          most = accepted_total - accepted_before;
+      end
+      $display("%s: opened in %0d of %0d tries, at most %0d flits accepted", cases[k], opened, tries, most);
+      if (opened < 2)
+        fail($sformatf("%s: the network opened %0d times in %0d tries", cases[k], opened, tries));
+    end
+    $display("FIGURE idle_close_ns %.1f", idle_close_ns_min);
+    configure(1'b1, ALL_PORTS, "network on");
+    wait_cycles(100);
+  endtask
+
+  // port enable writes near a core reset, swept over both of its edges
+  localparam logic [CLUSTERS-1:0] RESET_WRITE_PORTS = 32'h39E2_53B7;
+  localparam realtime RESET_WRITE_LENGTH = 72.0;
+
+  // An APB reset ahead of each write restarts the handshake, so the phase of the round is set by the number
+  // of cycles between the two.
+  task automatic write_near_reset(input realtime offset, input int phase, input realtime length = RESET_WRITE_LENGTH);
+    realtime written;
+    realtime rise;
+    realtime limit;
+    open_ports();
+    apb_reset();
+    wait_apb_ready();
+    written = $realtime + (10.0 + phase) * PCLK_PERIOD + 2.5 * PCLK_PERIOD;
+    rise = written - offset + length;
+
+    // disabled ports stop 70 ns after the write, or when a reset that the write precedes ends
+    limit = written + IN_FORCE_NS;
+    if (rise > written && rise < limit)
+      limit = rise;
+    close_ports(~RESET_WRITE_PORTS, written, limit);
+    fork
+      begin
+        repeat (10 + phase) @(negedge pclk);
+        reg_write(ADDR_PORT_EN, RESET_WRITE_PORTS);
+      end
+      begin
+        #(written - offset - $realtime);
+        rst_n = 1'b0;
+        stop_ports(ALL_PORTS);
+        #(length);
+        rst_n = 1'b1;
+        reset_released = $realtime;
+        allow_ports(allowed_ports(), reset_released + READY_NS + READY_CYCLES * period_ns);
+      end
+    join
+    if (last_write_edge - written > 0.01 || written - last_write_edge > 0.01)
+      fail($sformatf("write meant for %.3f ns took effect at %.3f ns", written, last_write_edge));
+    #(READY_NS + ROUND_NS);
+  endtask
+
+  task automatic test_reset_enable();
+    realtime offsets [8];
+    realtime gaps [4];
+    offsets = '{-60.0, -30.0, -10.0, 0.2, 50.0, 71.8, 72.2, 100.0};
+    gaps = '{193.0, 90.0, 30.0, 8.0};
+    start_traffic(32, 0);
+
+    // the write takes effect 0.2 ns before the fall of a core reset alone, 36 ns after, and inside a reset of
+    // minimum length, at every phase
+    for (int phase = 0; phase < 6; phase++) begin
+      write_near_reset(-0.2, phase);
+      write_near_reset(36.0, phase);
+      write_near_reset(7.0, phase, 16.0 * period_ns);
+    end
+    foreach (offsets[k])
+      write_near_reset(offsets[k], k % 6);
+
+    // both resets, and the write between the APB reset's end and the core reset's end
+    foreach (gaps[k]) begin
+      realtime written;
+      open_ports();
+      configure(1'b1, ALL_PORTS, "all ports on");
+      wait_cycles(20);
+      do @(negedge clk); while (!pclk_phase_within(1.5, 7.5));
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      stop_ports(ALL_PORTS);
+      forbidden = '0;
+      ctrl_value = 1'b1;
+      port_en_value = '1;
+      #(4.0 * PCLK_PERIOD);
+      do @(negedge clk); while (!pclk_phase_within(1.5, 8.5));
+      presetn = 1'b1;
+      wait_apb_ready();
+      reg_write(ADDR_PORT_EN, RESET_WRITE_PORTS, 1'b1);
+      written = last_write_edge;
+      close_ports(~RESET_WRITE_PORTS, written, written + (gaps[k] < IN_FORCE_NS ? gaps[k] : IN_FORCE_NS));
+      #(written + gaps[k] - $realtime);
+      rst_n = 1'b1;
+      reset_released = $realtime;
+      wait_ready(RESET_WRITE_PORTS, reset_released, READY_NS + READY_CYCLES * period_ns, "write in a core reset");
+      #(ROUND_NS);
+    end
+    open_ports();
+    configure(1'b1, ALL_PORTS, "all ports on");
+    wait_cycles(100);
+  endtask
+
+  // two clusters to one slice and a third to another slice, every port keeps its turn at the matcher
+  task automatic test_grant_turns();
+    logic [CLUSTERS-1:0] sources;
+    longint count_before [CLUSTERS];
+    sources = 32'h0000_7000;
+    stop_traffic();
+    reset_latency();
+    gen_route[12] = 23;
+    gen_route[13] = 23;
+    gen_route[14] = 18;
+    for (int c = 0; c < CLUSTERS; c++)
+      count_before[c] = handshakes[c];
+
+    // W is stated for one common slice, and this lighter load is held to it as well
+    age_limit = WAIT_BOUND;
+    gen_dest_rule = DEST_ROUTE;
+    gen_rate = 256;
+    gen_sources = sources;
+    wait_cycles(WAIT_BOUND + WAIT_BOUND / 2);
+    stop_traffic();
+    drain_network("grant turns");
+    age_limit = 0;
+    $write("handshakes and longest wait of each cluster:");
+    for (int c = 0; c < CLUSTERS; c++)
+      if (sources[c])
+        $write(" %0d: %0d %0d", c, handshakes[c] - count_before[c], source_wait_max[c]);
+    $write("\n");
+    $display("FIGURE grant_turns_max_wait %0d", latency_max);
+    for (int c = 0; c < CLUSTERS; c++)
+      if (sources[c] && source_wait_max[c] == 0)
+        fail($sformatf("cluster %0d got no flit through", c));
+  endtask
+
   // flits of the cycle model, each with its handshake and delivery edge
   task automatic load_reference(input string file);
     int fd;
@@ -1377,34 +1638,23 @@ module clos_top_tb;
     $display("FIGURE reference_mismatches %0d", reference_total_mismatches);
   endtask
 
-  // run control
+  // run control, where +test=NAME,NAME runs the tests in turn after one power-up
   string test_name = "smoke";
+  string tests [$];
   int seed = 1;
-  realtime watchdog_ns = 20000.0;
+  realtime watchdog_ns = 0.0;
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("period_ns=%f", period_ns));
-    traffic_state ^= 64'(seed) * 64'h0000_0100_0000_01B3;
-    test_state ^= 64'(seed) * 64'h0000_0001_0000_0193;
-    case (test_name)
-      "hotspot", "starve": watchdog_ns = 20000.0;
-      "apb", "apb_reset", "core_reset", "both_reset", "idle_disable": watchdog_ns = 40000.0;
-      default: watchdog_ns = 15000.0;
+  function automatic realtime watchdog_of(string name);
+    case (name)
+      "hotspot", "starve": return 20000.0;
+      "apb", "apb_reset", "core_reset", "both_reset", "idle_disable", "idle_race", "reset_enable": return 40000.0;
+      "grant_turns": return 5.0 * WAIT_BOUND + 5000.0;
+      default: return 15000.0;
     endcase
+  endfunction
 
-    fork
-      begin
-        #(watchdog_ns);
-        $display("ERROR: watchdog, test %s still running after %.0f ns", test_name, watchdog_ns);
-        $display("BENCH FAIL: watchdog");
-        $finish;
-      end
-    join_none
-
-    start_up();
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "smoke": test_smoke();
       "uniform": test_uniform();
       "idle": test_idle();
@@ -1417,8 +1667,42 @@ module clos_top_tb;
       "idle_disable": test_idle_disable();
       "starve": test_starve();
       "reference": test_reference();
-      default: fail($sformatf("unknown test %s", test_name));
+      "idle_race": test_idle_race();
+      "reset_enable": test_reset_enable();
+      "grant_turns": test_grant_turns();
+      "egress_sweep": test_egress_sweep();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    int start;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    traffic_state ^= 64'(seed) * 64'h0000_0100_0000_01B3;
+    test_state ^= 64'(seed) * 64'h0000_0001_0000_0193;
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    foreach (tests[k])
+      watchdog_ns += watchdog_of(tests[k]);
+
+    fork
+      begin
+        #(watchdog_ns);
+        $display("ERROR: watchdog, test %s still running after %.0f ns", test_name, watchdog_ns);
+        $display("BENCH FAIL: watchdog");
+        $finish;
+      end
+    join_none
+
+    start_up();
+    foreach (tests[k])
+      run_test(tests[k]);
     final_checks(test_name);
 
     $display("accepted %0d, delivered %0d, discarded by core resets %0d", accepted_total, delivered_total,
