@@ -1,4 +1,4 @@
-# the first flop moved onto the second
+# the first flop moved onto the second, in its orientation, so that only the overlap is wrong
 set block [ord::get_db_block]
 set moved {}
 foreach inst [$block getInsts] {
@@ -7,4 +7,5 @@ foreach inst [$block getInsts] {
   }
   if {[llength $moved] == 2} break
 }
+[lindex $moved 0] setOrient [[lindex $moved 1] getOrient]
 [lindex $moved 0] setLocation {*}[[lindex $moved 1] getLocation]
