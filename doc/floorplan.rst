@@ -224,19 +224,19 @@ there.
      - 13,982
 
 The top holds 3.1 times the planned 14,000 cells of its own and 1.5 times the
-28,000 of the locked size (43,309 routed in release 1.2). In release 1.1 the
+28,000 of the locked size (43,292 routed in release 1.3). In release 1.1 the
 routed tile needed 38,534 cells, taps and fillers left out (record
 tile-scan-order), 2,458 of them hold buffers behind the ``cl_flit`` and
 ``eg_flit`` inputs, whose hold was timed from 0 ps after the mean clock
 arrival. Since each input takes the earliest arrival that the top guarantees
 (Gjovik-XBAR timing budgets, Hold at the tile's inputs), the routed tile needs
-36,952 cells, of which 805 are hold cells behind those two inputs (320 of them
-the one delay cell a cluster flit bit on the queue entries' branch) and 288
-hold cells on the scan chains and other register paths (record hold-once).
-Both levels are therefore planned at eight tiles of 36,952 cells and the
-43,309 routed cells of the top's own, 338,925 cells in all (record
-release-1.2; 43,089 and 338,705 before the stubs of record mouth-stubs), in
-place of the first plan of 230,000 and of the 354,085 of release 1.1.
+36,859 cells, of which 969 are hold cells behind those two inputs (320 of them
+the one delay cell a cluster flit bit on the queue entries' branch) and 312
+hold cells on the scan chains and other inputs and register paths (record
+release-1.3). Both levels are therefore planned at eight tiles of 36,859 cells
+and the 43,292 routed cells of the top's own, 338,164 cells in all (record
+release-1.3), in place of the first plan of 230,000 and of the 354,085 of
+release 1.1.
 
 Pins
 ----

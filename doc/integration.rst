@@ -130,24 +130,24 @@ below.
      - Value
      - Run, commit
    * - Clock arrival at the registers of both levels, from ``clk``
-     - 433.6 to 479.0 ps, skew 45.4 ps
-     - record release-1.2, 89955ed
+     - 420.5 to 480.9 ps, skew 60.4 ps
+     - record release-1.3, 10a4a12
    * - Mean arrival at the top's registers
-     - 455.1 ps
-     - record release-1.2, 89955ed
+     - 452.4 ps
+     - record release-1.3, 10a4a12
    * - Top's registers against the tiles', on average
-     - 0.3 ps ahead (10.8 ps ahead at the fast corner)
-     - record release-1.2, 89955ed
+     - 16.7 ps after (0.2 ps after at the fast corner)
+     - record release-1.3, 10a4a12
    * - Port skew of the top, as sign-off measures it
-     - 21.5 ps
-     - record release-1.2, 89955ed
+     - 23.5 ps
+     - record release-1.3, 10a4a12
    * - Tile clock pin: mean latency of the tile's registers behind it, at a
        sharp edge and at a drop's edge
-     - 159.1 ps and about 164 ps
-     - record release-1.2, 89955ed
+     - 155.5 ps and about 162 ps
+     - record release-1.3, 10a4a12
    * - Tile: port skew
-     - 8.7 ps
-     - record release-1.2, 89955ed
+     - 11.4 ps
+     - record release-1.3, 10a4a12
 
 No record gives a figure for ``apb_clk``. Its insertion delay at each corner
 is in the top's Liberty views (``min_clock_tree_path`` and
@@ -267,9 +267,9 @@ The chip must land its bumps, or its own supply layers above the block, on
 the M9 straps at these places. The drop figures below assume this array, and
 a chip that feeds the block in another way must show its own drop.
 
-Sign-off gives the block 188.2 mW at the typical corner in the power virus's
-window, 125.6 mW of it in the eight tiles, and 147.9 mW under uniform traffic
-with the tiles at their own uniform power (record release-1.2, 89955ed).
+Sign-off gives the block 188.3 mW at the typical corner in the power virus's
+window, 126.2 mW of it in the eight tiles, and 148.20 mW under uniform traffic
+with the tiles at their own uniform power (record release-1.3, 10a4a12).
 
 Abstracts
 ---------
@@ -341,7 +341,7 @@ Views
 ``build/`` into ``build/handoff/``, one folder for each level, with
 ``manifest.txt``. ``BUILD`` and ``HANDOFF_DIR`` name other folders. The target
 stops before it writes anything when an input is missing, or when a level's
-final netlist is not the netlist of its routed database. It takes about five
+final netlist is not the netlist of its routed database. It takes about eight
 minutes.
 
 .. list-table::
@@ -441,13 +441,11 @@ shift, those leave unconstrained the functional endpoints that ``scan_en``
 turns off. Setup must be met at the slow corner and hold at the fast one. The
 read-back must fail on the project's own mode file and on a written file with
 one port renamed, and it is run on both. Its verdicts are in
-``logs/readback/summary.txt``. In release 1.2 the tile's file of mode func
-gives -0.017 ps of setup at the slow corner on ``up_win[0]``, where sign-off
-gives +0.369 ps (signoff/pending, ``handoff-readback``). A chip that times the
-tile from its hand-off files sees that path 0.017 ps short. The top's files
-are read with the tile's models, whose check arcs carry the tile's derates, so
-their slacks come near those of flat timing rather than those of the top's
-sign-off, which reads the tile's views without derates.
+``logs/readback/summary.txt``. The tile's files read back at sign-off's
+slacks. The top's files are read with the tile's models, whose check arcs
+carry the tile's derates, so their slacks come near those of flat timing
+rather than those of the top's sign-off, which reads the tile's views without
+derates.
 
 The manifest can be checked in the hand-off folder with
 ``grep -v '^#' manifest.txt | sha256sum -c``.
@@ -455,12 +453,16 @@ The manifest can be checked in the hand-off folder with
 Sign-off status
 ---------------
 
-Release 1.2 is commit 89955ed. One clean ``make signoff`` of it gave ``SIGNOFF
-PASS`` at both levels and passed the project's own checks (the size check open
-on the tile's hold cells), ``signoff run --release`` on each level of that
-build gave ``SIGNOFF PASS`` with the release bars, and the views above come
-from that build (record release-1.2). The table gives each check of that
-build, with the key of the item that stays open in signoff/pending.
+Release 1.3 is commit 1ddddab. Its layout comes from one clean ``make
+signoff`` of commit 10a4a12, which holds the same RTL, constraints and layout
+flow, and which passed the project's own checks (the size check open on the
+tile's hold cells). On that build ``signoff run`` gave ``SIGNOFF PASS`` on the
+tile, with the release bars as well. The top's run failed the mutant check
+alone, with the bench of 10a4a12, and the top's function checks pass at
+1ddddab, but no whole run of the top at 1ddddab has ended, so the top is not
+signed off in one run (record release-1.3). The views above come from this
+build. The table gives each check of that build, with the key of the item
+that stays open in signoff/pending.
 
 .. list-table::
    :header-rows: 1
@@ -472,13 +474,13 @@ build, with the key of the item that stays open in signoff/pending.
      - Open item
    * - Setup, func, SS
      - 0
-     - +0.4 ps
-     - +10.2 ps
+     - +4.2 ps
+     - +28.8 ps
      -
    * - Hold, func, FF; shift, SS
      - 0
-     - +6.0 ps; +9.2 ps
-     - +6.7 ps; +20.3 ps
+     - +7.0 ps; +9.4 ps
+     - +7.4 ps; +19.9 ps
      -
    * - Slew and capacitance
      - the kit's limits
@@ -487,18 +489,18 @@ build, with the key of the item that stays open in signoff/pending.
      -
    * - Port skew, SS
      - 44.4 ps
-     - 8.7 ps
-     - 21.5 ps
+     - 11.4 ps
+     - 23.5 ps
      -
    * - Static IR drop, power virus, VDD / VSS
      - 0.5% tile, 1.9% top
-     - 0.234% / 0.236%
-     - 1.070% / 1.283%
+     - 0.195% / 0.189%
+     - 1.300% / 1.392%
      -
    * - IR drop of both levels at 1.25 times
      - 3%
      -
-     - 1.63% / 1.90%
+     - 1.87% / 1.98%
      -
    * - DRC, LVS, routing
      - clean
@@ -508,7 +510,7 @@ build, with the key of the item that stays open in signoff/pending.
    * - Flat timing of both levels, func and shift
      - 0
      -
-     - setup +0.2 ps (func SS), hold +6.0 ps (func and shift FF)
+     - setup +12.9 ps (func SS), hold +3.2 ps (func FF)
      -
    * - Scan shift, routed netlists
      - every chain intact
@@ -528,7 +530,7 @@ build, with the key of the item that stays open in signoff/pending.
    * - Global-route overflow of the top
      - none
      -
-     - 10 tracks, cleared by detailed routing
+     - 7 tracks, cleared by detailed routing
      - ``top-overflow``
    * - Cells in a tile's notch
      - none, as the placement checks read the tile
@@ -542,17 +544,16 @@ Margins at the boundary
 The block meets its port budgets with these margins, which a chip that times
 it flat should know:
 
-* Flat setup at the slow corner keeps +0.2 ps, on a cluster port into an
-  ingress queue of tile 7 (``cl_valid[28]``), with the port's input delay
-  of 400 ps.
-* Flat hold at the fast corner keeps +6.0 ps, on a scan path inside tile 1.
-  Through the tile inputs its worst is +7.4 ps behind ``cl_flit`` and
-  +10.0 ps behind ``cl_valid``, both from the chip's cluster ports. The tile
-  times its inputs from the earliest arrivals of Gjovik-XBAR timing budgets
-  (Hold at the tile's inputs), so a chip that drives a cluster port earlier
-  than its minimum input delay of 0 ps takes the hold from this margin.
-* The top's registers are clocked 0.3 ps ahead of the tiles' on average at
-  the slow corner, and 10.8 ps ahead of them at the fast corner, where the
-  block's clock alignment reaches no closer with the cells of its lag and
-  wait buffers. Every port budget counts from the mean arrival at the top's
-  registers.
+* Flat setup at the slow corner keeps +12.9 ps, on a middle-switch link of
+  tile 4 into the egress switch of tile 3. Through the cluster ports, with
+  their input delay of 400 ps, it keeps +20.1 ps behind ``cl_valid`` and
+  +41.8 ps behind ``cl_flit``.
+* Flat hold at the fast corner keeps +3.2 ps, on a cluster port into an
+  ingress queue of tile 6 (``cl_valid[24]``), and +7.1 ps behind
+  ``cl_flit``, both from the chip's cluster ports. The tile times its inputs
+  from the earliest arrivals of Gjovik-XBAR timing budgets (Hold at the tile's
+  inputs), so a chip that drives a cluster port earlier than its minimum
+  input delay of 0 ps takes the hold from this margin.
+* The top's registers are clocked 16.7 ps after the tiles' on average at
+  the slow corner, and 0.2 ps after them at the fast corner. Every port budget
+  counts from the mean arrival at the top's registers.

@@ -298,6 +298,36 @@ the stage reached. A dash means the stage does not give the figure.
      - 10 at global route (top), 0 after detailed route
      - 0 at both levels
      - 36,952 tile, 43,309 top own; 338,925 in all
+   * - matcher-pointers
+     - 2470521
+     - model
+     - cycle model and Murphi, old and mended pointer rule
+     - -
+     - -
+     - -
+     - -
+     - -
+     - fixed traffic at depth 6: worst wait 101,987 cycles (old rule), 87 (mended); 0.706 per port at depth 4
+   * - port-defects
+     - 94ee719 (RTL of e1bcf34 against 594ad11)
+     - both
+     - bench runs idle_race, reset_enable, grant_turns on the release 1.2 RTL (FAIL) and the mended RTL (PASS), in both simulators
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants 27 of 30 and 20 of 20 at the top
+   * - release-1.3
+     - 10a4a12 (layout), 1ddddab (top sign-off)
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout (tile SIGNOFF PASS, top SIGNOFF FAIL on mutants with the bench of 10a4a12), tile ``--release`` PASS, ``make handoff`` PASS at 94ee719, a whole top sign-off at 1ddddab not ended
+     - tile +4.2, top +28.8 (sign-off, func SS); flat +12.9
+     - 0
+     - tile +7.0, top +7.4 (FF); flat +3.2 (FF)
+     - 7 at global route (top), 0 after detailed route
+     - 0 at both levels
+     - 36,859 tile, 43,292 top own; 338,164 in all
 
 The landing checks (``make check``) passed on commit 057654b in 17 minutes
 from a clean clone: sign-off's lock, design, bench, coverage and mutants at

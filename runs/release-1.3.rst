@@ -1,0 +1,200 @@
+Release 1.3: the mended RTL laid out and signed off again
+========================================================
+
+Release 1.3 holds the RTL mends of record port-defects (``STATUS.IDLE``, the
+port release after a core reset, the matcher's pointers) and the hand-off
+models with sign-off's derates in their check arcs. The layout flow, the
+constraints and the floorplan are those of release 1.2.
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of commit
+10a4a12 into an empty build folder. That commit holds the mended RTL, the
+cycle model and the reference traces, but not yet the bench's new runs. Both
+levels were laid out once, and the tile gave ``SIGNOFF PASS``. The top failed
+only its mutant check: the bench of 10a4a12 caught 25 of 30 mutants, one
+short of the bar, and the run ``egress_sweep`` that catches mutants 21 and 26
+came with the bench of 94ee719. At commit 1ddddab, whose sources differ from
+94ee719 only in a placement bad case and records, the top's bench, coverage
+and mutant checks pass in the landing checks (27 of 30 mutants). A whole
+``signoff run --record`` of the top on the same build at 1ddddab was started
+three times. The first two were ended by the kernel for memory, and the third
+had not ended when this record was written, so the top is not signed off in
+one run at this commit. The tile's release run and the hand-off ran on the
+same build as well. No layout step ran more than once.
+
+A development build of commit e1bcf34, which holds the same RTL, constraints
+and layout flow, gave byte-identical final DEFs at both levels.
+
+Steps
+-----
+
+.. list-table:: Runs on the build of 10a4a12
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+     - Time (s)
+   * - tile-layout (synthesis to GDS and views)
+     - PASS
+     - 279
+   * - top-layout (floorplan to GDS, ECO included)
+     - PASS
+     - 1,102
+   * - signoff-tile (``--record``), 10a4a12
+     - ``SIGNOFF PASS clos_tile``, 27 checks, record written
+     - 1,501
+   * - signoff-top (``--record``), 10a4a12
+     - ``SIGNOFF FAIL clos_top``: 28 passed, failed mutants (25 of 30)
+     - 9,654
+   * - ``signoff run signoff/clos_tile.toml -j 8 --release``, 10a4a12
+     - ``SIGNOFF PASS clos_tile``, 28 checks, record 29 of 29
+     - 1,479
+   * - ``make handoff``, 94ee719
+     - PASS: every view written, 40 of 40 read-back items, derate comparison
+       of all six models, bad cases fail as they must
+     - 474
+   * - ``signoff run signoff/clos_top.toml -j 4 --record``, 1ddddab, third
+       attempt
+     - not ended: at 3,600 s every check but coverage, mutants and DRC had
+       passed (LVS, slack, IR, routing and gate-level runs among them), and
+       DRC had judged 96 of its 368 windows
+     - -
+   * - power-uniform, scan-tile, scan-top, xcheck, checks, virus-report
+     - all PASS (scan 16 of 16 and 141 of 141 chains; xcheck on the RTL, synthesized and routed forms; checks PASS with sizes OPEN on its pending row; virus accepted at 0.800)
+     - 3,440 (power-uniform), 2, 3, 4, 2,196, 11
+
+.. code-block:: text
+
+   SIGNOFF PASS clos_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL clos_top (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+     fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   SIGNOFF PASS clos_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The clean build's runs overlapped. So that the top's LVS step (35 to 42 GiB)
+did not meet the project checks, the loop of ``make signoff`` was held
+(SIGSTOP and SIGCONT on its shell) while a top sign-off passed its LVS check.
+Two earlier attempts at the second top run were ended by the kernel for memory
+(exit 137), the first beside the first run's DRC and the tile's release run,
+the second beside a second tile run, the uniform power run and the landing
+checks (the kernel took the top's run there because a setting meant to make
+the other runs its first choice had reached every process). The third ran beside the project checks of ``make signoff``.
+
+Figures
+-------
+
+.. list-table:: Figures of the sign-off runs (before: release 1.2)
+   :header-rows: 1
+
+   * - Figure
+     - ``clos_tile``
+     - ``clos_top``
+   * - Setup, func SS
+     - +4.2 ps (+0.4)
+     - +28.8 ps (+10.2)
+   * - Hold, func FF; shift SS
+     - +7.0 ps; +9.4 ps (+6.0; +9.2)
+     - +7.4 ps; +19.9 ps (+6.7; +20.3)
+   * - Port skew, SS
+     - 11.4 ps (8.7)
+     - 23.5 ps (21.5)
+   * - Static IR drop, power virus, VDD / VSS
+     - 0.195% / 0.189% (0.234% / 0.236%)
+     - 1.300% / 1.392% (1.070% / 1.283%)
+   * - Power, power virus, typical corner
+     - 15.78 mW (15.70)
+     - 188.26 mW, 126.22 mW of it in the tiles (188.20, 125.59)
+   * - Power, uniform traffic, typical corner
+     - 12.50 mW (12.44)
+     - 148.20 mW with the tiles at their own uniform power (147.94)
+   * - Placed cells
+     - 36,859 (36,952)
+     - 43,292 of its own; 338,164 with the eight tiles (43,309; 338,925)
+   * - Cells after synthesis
+     - 29,342 (29,306)
+     - 12,428 (12,307)
+   * - Worst slew, func SS
+     - within the limit
+     - 314.6 ps on ``eg_flit[433]`` of tile 7 (limit 315.5 ps)
+   * - Global-route overflow
+     - 0
+     - 7 tracks, 0 after detailed routing (10)
+   * - Cross-top loops, top part, at global route
+     - -
+     - 117 to 432 ps (137 to 451)
+   * - Mutants
+     - 28 of 30, 20 of 20 in control logic
+     - 27 of 30, 20 of 20 (1ddddab)
+   * - Line and branch coverage
+     - 100%, 100% (415 and 112)
+     - 100%, 99.3% (547 of 547, 146 of 147)
+
+The top's worst drop stands at the leaf clock buffer
+``clkbuf_leaf_21_clk_spine38`` (461.1, 244.6 um), at the mouth of tile 7's
+notch. The tile's hold cells behind ``eg_flit`` rose from 485 to 649 on the
+new placement of the tile, with the same minimum input delay. The cause was
+not traced further.
+
+.. code-block:: text
+
+   check        verdict  figure
+   flat-timing  PASS     setup WNS 12.9 ps, hold WNS 3.2 ps
+   ir-sum       PASS     VDD 1.87% VSS 1.98% at 1.25x (limit 3%)
+   vt-mix       PASS     15.9% SLVT (limit 32%), 10.4% with physical-only cells
+   sizes        OPEN     start 52.1%, channels 8.496 to 9.072 um, 338,164 cells (1.47 x 230,000), 969 tile hold cells behind cl_flit and eg_flit
+   toggle-rates PASS     mean rate and never-toggled share, queue entries 0.170 2.5%, FIFO slots 0.032 3.8%, link stages 0.198 3.8%
+   power        PASS     top 188.26 mW under the virus, 148.20 mW under uniform traffic
+
+The bench figures of the sign-off runs: uniform throughput 0.708, idle latency
+6 cycles, virus accepted rate 0.800, hot-spot wait 291 cycles, the reference
+run equal to the traces on every cycle (0 mismatches).
+
+Hand-off
+--------
+
+``make handoff`` ran on the build from a clone of 94ee719 whose build folder
+was the clean build's, and wrote both levels' views. Each Liberty model has
+sign-off's derates in its check arcs and none in its delay arcs (the
+comparison passed on all six models, 6,888 constraint tables in the tile's
+and 11,144 in the top's). The SDC read-back passed 40 of 40 items:
+
+.. code-block:: text
+
+   clos_tile func fast PASS  worst hold slack at fast: 7.011 ps
+   clos_tile func slow PASS  worst setup slack at slow: 4.218 ps
+   clos_top func fast PASS  worst hold slack at fast: 3.187 ps
+   clos_top func slow PASS  worst setup slack at slow: 10.568 ps
+   clos_top shift slow PASS  worst setup slack at slow: 723.226 ps
+
+The tile's files read back at sign-off's slacks, so the item of release 1.2
+(-0.017 ps) is gone. The top's files, read with the tile's derated models,
+give +10.6 ps of setup and +3.2 ps of hold, next to flat timing's +12.9 ps and +3.2 ps.
+
+.. code-block:: text
+
+   # commit 94ee719
+   # database clos_tile .../clos_tile/base/6_final.odb sha256 c36eea489c964a84e258791c63b9106a1a706809e18357efa111243129bdd3b2
+   # database clos_top .../clos_top/base/6_final.odb sha256 b9f7d72c7c4ec48513fbaa2aab4f0aeb7eb1bdc83debd7893bbc8719372bdc2d
+
+The pictures of the routed top and tile and the four drop maps in doc/images
+were drawn again from this build (the drop maps from the sign-off run of
+10a4a12, whose layout checks the later run repeats).
+
+What was not run or stays open
+------------------------------
+
+* No whole sign-off of the top at 1ddddab has ended, so the top is not signed
+  off in one run at release 1.3. Its runs take about two and a half hours,
+  most of it DRC and mutants, and its LVS step holds up to 42 GiB, so it
+  needs the machine to itself. The top was not run with the release bars.
+* The tile's sign-off at 10a4a12 and its release run read the bench of that
+  commit, without the four new runs. The tile's function checks with the new
+  runs (bench, coverage, mutants) passed in the landing checks at 1ddddab; a
+  whole tile sign-off at 1ddddab was started and stopped to give the top's run
+  the memory.
+* The top's global route leaves 7 tracks of overflow (``top-overflow``),
+  which detailed routing clears.
+* The tile's hold cells behind ``cl_flit`` and ``eg_flit`` stay over the
+  target (``tile-boundary-holds``).
+* No cell stands in a tile's notch (``notch-cells``). The sign-off command is
+  still version 1.6d, the version that record notch-platform tried, so that
+  item was not tried again.
+* The top's worst slew keeps 0.9 ps under its limit.
