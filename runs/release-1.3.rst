@@ -1,5 +1,5 @@
-Release 1.3: the mended RTL laid out and signed off again
-========================================================
+Release 1.3: the mended RTL laid out again, the top not yet signed off in one run
+================================================================================
 
 Release 1.3 holds the RTL mends of record port-defects (``STATUS.IDLE``, the
 port release after a core reset, the matcher's pointers) and the hand-off
@@ -15,8 +15,8 @@ short of the bar, and the run ``egress_sweep`` that catches mutants 21 and 26
 came with the bench of 94ee719. At commit 1ddddab, whose sources differ from
 94ee719 only in a placement bad case and records, the top's bench, coverage
 and mutant checks pass in the landing checks (27 of 30 mutants). A whole
-``signoff run --record`` of the top on the same build at 1ddddab was started
-three times. The first two were ended by the kernel for memory, and the third
+``signoff run --record`` of the top on the same build at that content was
+started four times. Three were ended by the kernel for memory, and the fourth
 had not ended when this record was written, so the top is not signed off in
 one run at this commit. The tile's release run and the hand-off ran on the
 same build as well. No layout step ran more than once.
@@ -52,7 +52,7 @@ Steps
      - PASS: every view written, 40 of 40 read-back items, derate comparison
        of all six models, bad cases fail as they must
      - 474
-   * - ``signoff run signoff/clos_top.toml -j 4 --record``, 1ddddab, third
+   * - ``signoff run signoff/clos_top.toml -j 4 --record``, 1ddddab, fourth
        attempt
      - not ended: at 3,600 s every check but coverage, mutants and DRC had
        passed (LVS, slack, IR, routing and gate-level runs among them), and
@@ -72,11 +72,13 @@ Steps
 The clean build's runs overlapped. So that the top's LVS step (35 to 42 GiB)
 did not meet the project checks, the loop of ``make signoff`` was held
 (SIGSTOP and SIGCONT on its shell) while a top sign-off passed its LVS check.
-Two earlier attempts at the second top run were ended by the kernel for memory
-(exit 137), the first beside the first run's DRC and the tile's release run,
-the second beside a second tile run, the uniform power run and the landing
-checks (the kernel took the top's run there because a setting meant to make
-the other runs its first choice had reached every process). The third ran beside the project checks of ``make signoff``.
+The kernel ended the second top run three times for memory (exit 137): beside
+the first run's DRC, beside a second tile sign-off, the uniform power run and
+the landing checks, and once more beside the landing checks, where a raised
+``oom_score_adj`` that was meant for the landing checks alone had been set on
+every process, the top's run too. The fourth attempt ran beside the project
+checks of ``make signoff`` and had passed LVS, slack, IR, routing and the
+gate-level runs when this record was written.
 
 Figures
 -------
@@ -198,3 +200,7 @@ What was not run or stays open
   still version 1.6d, the version that record notch-platform tried, so that
   item was not tried again.
 * The top's worst slew keeps 0.9 ps under its limit.
+* The landing checks (``make check``) ran on 1ddddab from a clean clone with
+  an empty home folder: 12 passed, 0 failed, in 2,198 s beside the sign-off
+  runs. The later commits change pictures, runs/signoff.csv, the pending list
+  and documents.
