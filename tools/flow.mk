@@ -307,3 +307,21 @@ $(eval $(call bad_placement,rail_open,constraints/clos_tile.func.sdc,tests/cases
 
 .PHONY: $(addprefix check-place-bad-,$(PLACE_BAD))
 check-place-bad: $(addprefix check-place-bad-,$(PLACE_BAD))
+
+# Hold cells behind each bit of a tile input bus and its worst hold path at the fast corner, on one stage
+# of the tile's layout (scripts/port_holds.tcl); scripts/port_holds_compare.py sets two builds side by side.
+PORT_HOLDS_BUS ?= eg_flit
+PORT_HOLDS_STAGE ?= 5_2_route
+PORT_HOLDS_DIR ?= $(TILE)/port_holds
+PORT_HOLDS_CORNER ?= FF
+PORT_HOLDS_NAME = $(PORT_HOLDS_BUS).$(PORT_HOLDS_STAGE).$(PORT_HOLDS_CORNER)
+
+.PHONY: port-holds
+
+port-holds:
+	mkdir -p $(PORT_HOLDS_DIR)
+	PORT_HOLDS_ODB=$(ROUTE_RESULTS)/$(PORT_HOLDS_STAGE).odb PORT_HOLDS_SDC=$(TILE)/clos_tile.sdc PORT_HOLDS_BUS=$(PORT_HOLDS_BUS) PORT_HOLDS_CORNER=$(PORT_HOLDS_CORNER) \
+	  PORT_HOLDS_OUT=$(PORT_HOLDS_DIR)/$(PORT_HOLDS_NAME).tsv \
+	  $(LAYPNR) -threads 2 -exit scripts/port_holds.tcl > $(PORT_HOLDS_DIR)/$(PORT_HOLDS_NAME).log 2>&1 \
+	  || { tail -20 $(PORT_HOLDS_DIR)/$(PORT_HOLDS_NAME).log; exit 1; }
+	tail -1 $(PORT_HOLDS_DIR)/$(PORT_HOLDS_NAME).log
