@@ -274,3 +274,35 @@ timing-top:
 	cat $(foreach mode,func shift,$(foreach corner,slow fast,$(TIMING_DIR)/$(mode).$(corner).txt)) \
 	  | sed '1i mode corner setup_wns_ps setup_tns_ns hold_wns_ps hold_tns_ns' | tee $(TIMING_DIR)/summary.txt
 	cat $(TIMING_DIR)/func.slow.clock.txt $(TIMING_DIR)/func.fast.clock.txt
+
+# Trial of cells in a tile's notch (record notch-platform), outside the build and CI: scripts/notch_trial.tcl
+# adds rows, taps and five cells in tile 0's notch on the placed top, read with a technology LEF that declares
+# an OVERLAP layer and the tile's abstract with its L on that layer, and sign-off's placement and macros
+# checks judge the result with that LEF given as [platform]. The two LEFs are run-time copies in NOTCH_DIR.
+NOTCH_DIR ?= $(BUILD)/notch
+NOTCH_PLACED_DEF ?= $(TOP_OUT)/placed.def
+NOTCH_KIT_LEF := $$FLOW_HOME/platforms/asap7/lef
+
+.PHONY: notch-trial
+
+notch-trial:
+	mkdir -p $(NOTCH_DIR)
+	awk '/^LAYER Pad$$/ { print "LAYER OVERLAP\n  TYPE OVERLAP ;\nEND OVERLAP\n" } { print }' \
+	  $(ASAP7)/lef/asap7_tech_1x_201209.lef > $(NOTCH_DIR)/tech_overlap.lef
+	grep -q "^LAYER OVERLAP" $(NOTCH_DIR)/tech_overlap.lef
+	awk '{ print } /^  OBS$$/ { print "    LAYER OVERLAP ;\n     RECT 0.000 0.000 115.776 71.280 ;\n     RECT 0.000 71.280 86.832 95.040 ;" }' \
+	  $(TILE_LEF) > $(NOTCH_DIR)/clos_tile_L.lef
+	grep -q "LAYER OVERLAP" $(NOTCH_DIR)/clos_tile_L.lef
+	NOTCH_TECH_LEF=$(NOTCH_DIR)/tech_overlap.lef NOTCH_TILE_LEF=$(NOTCH_DIR)/clos_tile_L.lef NOTCH_DEF=$(NOTCH_PLACED_DEF) \
+	  NOTCH_OUT_DEF=$(NOTCH_DIR)/placed_notch.def $(LAYPNR) -threads 4 -exit scripts/notch_trial.tcl > $(NOTCH_DIR)/trial.log 2>&1 \
+	  || { tail -20 $(NOTCH_DIR)/trial.log; exit 1; }
+	grep -E "^notch_trial|DPL-|ODB-0176" $(NOTCH_DIR)/trial.log
+	sed -e 's|^def = .*|def = "$(NOTCH_DIR)/placed_notch.def"|' \
+	  -e 's|^lef = "build/clos_tile/views/clos_tile.lef"|lef = "$(NOTCH_DIR)/clos_tile_L.lef"|' signoff/clos_top.toml > $(NOTCH_DIR)/clos_top.toml
+	grep -q "placed_notch.def" $(NOTCH_DIR)/clos_top.toml && grep -q "clos_tile_L.lef" $(NOTCH_DIR)/clos_top.toml
+	printf '\n[platform]\nlef = ["%s", "%s", "%s"]\n' $(NOTCH_DIR)/tech_overlap.lef \
+	  "$(NOTCH_KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef" "$(NOTCH_KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef" >> $(NOTCH_DIR)/clos_top.toml
+	for group in placement macros; do \
+	  signoff run $(NOTCH_DIR)/clos_top.toml --only $$group -j 4 --out $(NOTCH_DIR)/$$group > $(NOTCH_DIR)/$$group.log 2>&1; \
+	  grep -E "^(PASS|FAIL)|fail |SIGNOFF" $(NOTCH_DIR)/$$group.log; \
+	done
