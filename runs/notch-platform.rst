@@ -152,3 +152,33 @@ the tile as its bounding box. The notches stay without rows, and the flow
 keeps the abstract of obstructions. Routing, the grid in the notch, the
 platform item and timing were not reached, and the case with movable cells was
 not run again.
+
+Run again at release 1.3
+------------------------
+
+The trial was run once more, now from the tree: ``make notch-trial`` (target
+in tools/top.mk, script scripts/notch_trial.tcl, commit 171aea2) on the build
+of release 1.3, whose placed top comes from ``make signoff`` at commit
+10a4a12. The target writes the two run-time copies above by awk, adds the 86
+rows and taps of tile 0's notch (x 93.150 to 122.094 um, y 78.300 to 101.520
+um), moves the tile's clock drop ``clk_drop39`` and the four link drivers
+nearest the notch mouth (``link_driver_347``, ``_189``, ``_583`` and ``_349``)
+onto the top rows, fixed, and gives sign-off a copy of the top's configuration
+with the written DEF, the L abstract and the ``[platform]`` table above. The
+sign-off command is still version 1.6d, and every figure equals the first
+trial's:
+
+.. code-block:: text
+
+   [WARNING DPL-0011] Padding check failed (1).
+   [ERROR DPL-0033] detailed placement checks failed during check placement.
+
+   FAIL  placement    3 of 4 items passed, 12 s
+           fail legal: check_placement: padding (1): gen_tile[0].u_tile
+   FAIL  macros       6 of 7 items passed, 336 s
+           fail overlap: 91 overlaps: gen_tile[0].u_tile and NOTCH_TAP_0 at (93.15, 78.3), ...
+
+The taps item passes (24.894 um at most, limit 30), and so do the macro's
+supply, LEF, Liberty and model items. The padding item and the macros
+check's overlap item still take the tile as its bounding box, so the notches
+stay without rows.
