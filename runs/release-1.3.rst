@@ -131,9 +131,66 @@ Figures
 
 The top's worst drop stands at the leaf clock buffer
 ``clkbuf_leaf_21_clk_spine38`` (461.1, 244.6 um), at the mouth of tile 7's
-notch. The tile's hold cells behind ``eg_flit`` rose from 485 to 649 on the
-new placement of the tile, with the same minimum input delay. The cause was
-not traced further.
+notch.
+
+Hold cells behind ``eg_flit``
+-----------------------------
+
+The tile's hold cells behind ``eg_flit`` rose from 485 to 649 on the new
+placement of the tile, with the same minimum input delay of 14 ps. The tile of
+release 1.2 was routed again from a clone of 89955ed (``make route-tile``,
+485 cells behind ``eg_flit`` as in that release), and ``make port-holds``
+(scripts/port_holds.tcl, commit 4cec5fc) listed each of the 640 bits on both
+routed databases (``5_2_route``) and after the tree (``4_cts``), with
+placement parasitics; scripts/port_holds_compare.py grouped them by egress
+FIFO. The cells came in two repairs: 145 after the tree and 340 after global
+route in release 1.2, 245 and 404 in release 1.3.
+
+.. list-table:: Hold cells behind ``eg_flit`` by egress FIFO, 80 bits each
+   :header-rows: 1
+
+   * - FIFO
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - all
+   * - release 1.2
+     - 80
+     - 64
+     - 22
+     - 80
+     - 65
+     - 56
+     - 82
+     - 36
+     - 485
+   * - release 1.3
+     - 78
+     - 80
+     - 71
+     - 77
+     - 61
+     - 53
+     - 118
+     - 111
+     - 649
+
+At the fast corner, which binds every bit in release 1.2 and all but 11 in
+release 1.3, the means over the 640 bits
+barely moved: the capture clock 121.4 and 120.3 ps, the arrival at the port
+(the input delay on the tile's mean clock arrival) 114.9 and 113.5 ps, the
+path without its hold cells 30.9 and 30.5 ps, and the worst hold slack less
+the hold cells' delay 11.9 and 11.6 ps. FIFOs 2, 6 and 7, where the count
+rose most, keep as much slack without their cells in release 1.3 as in 1.2
+(13.2, 10.5 and 13.1 ps against 12.1, 9.5 and 12.8 ps). The figures of the
+routed layouts therefore do not account for the rise: the repairs chose their
+cells on the estimates of their own stage, which this comparison does not
+repeat, and the cause is not traced further.
 
 .. code-block:: text
 
