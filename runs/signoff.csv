@@ -3,7 +3,9 @@ clos_tile,bench_apb_reset_enable_ns,33.3
 clos_tile,bench_cycles,2138
 clos_tile,bench_delivered,40960
 clos_tile,bench_disable_ns,63.5
+clos_tile,bench_grant_turns_max_wait,77
 clos_tile,bench_hotspot_max_wait,291
+clos_tile,bench_idle_close_ns,160
 clos_tile,bench_idle_latency,6
 clos_tile,bench_losses,0
 clos_tile,bench_ready_ns,88.1
@@ -30,7 +32,9 @@ clos_top,bench_apb_reset_enable_ns,33.3
 clos_top,bench_cycles,2138
 clos_top,bench_delivered,40960
 clos_top,bench_disable_ns,63.5
+clos_top,bench_grant_turns_max_wait,77
 clos_top,bench_hotspot_max_wait,291
+clos_top,bench_idle_close_ns,160
 clos_top,bench_idle_latency,6
 clos_top,bench_losses,0
 clos_top,bench_ready_ns,88.1
