@@ -453,14 +453,12 @@ The manifest can be checked in the hand-off folder with
 Sign-off status
 ---------------
 
-Release 1.3 is commit 1ddddab. Its layout comes from one clean ``make
+Release 1.3 is commit f7c46f2. Its layout comes from one clean ``make
 signoff`` of commit 10a4a12, which holds the same RTL, constraints and layout
 flow, and which passed the project's own checks (the size check open on the
-tile's hold cells). On that build ``signoff run`` gave ``SIGNOFF PASS`` on the
-tile, with the release bars as well. The top's run failed the mutant check
-alone, with the bench of 10a4a12, and the top's function checks pass at
-1ddddab, but no whole run of the top at 1ddddab has ended, so the top is not
-signed off in one run (record release-1.3). The views above come from this
+tile's hold cells). On that build ``signoff run`` at f7c46f2 gave ``SIGNOFF
+PASS`` on the tile and on the top, with the release bars as well (record
+release-1.3). The views above come from this
 build. The table gives each check of that build, with the key of the item
 that stays open in signoff/pending.
 

@@ -189,9 +189,9 @@ the stage reached. A dash means the stage does not give the figure.
      - -
      - the L abstract refused by both placement checks
    * - notch-platform
-     - 3d0e3fd
+     - 3d0e3fd; again at 171aea2 on the release 1.3 build
      - top
-     - placement with five cells in a notch, placement and macro checks with a platform LEF
+     - placement with five cells in a notch, placement and macro checks with a platform LEF (``make notch-trial`` the second time)
      - -
      - -
      - -
@@ -319,9 +319,9 @@ the stage reached. A dash means the stage does not give the figure.
      - -
      - mutants 27 of 30 and 20 of 20 at the top
    * - release-1.3
-     - 10a4a12 (layout), 1ddddab (top sign-off)
+     - 10a4a12 (layout), f7c46f2 (sign-off)
      - both
-     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout (tile SIGNOFF PASS, top SIGNOFF FAIL on mutants with the bench of 10a4a12), tile ``--release`` PASS, ``make handoff`` PASS at 94ee719, a whole top sign-off at 1ddddab not ended
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout (tile SIGNOFF PASS, top SIGNOFF FAIL on mutants with the bench of 10a4a12), ``make handoff`` PASS at 94ee719; on that build at f7c46f2 ``signoff run --record`` SIGNOFF PASS at both levels, ``--release`` PASS at both levels; ``make port-holds`` on the tiles of 1.2 and 1.3
      - tile +4.2, top +28.8 (sign-off, func SS); flat +12.9
      - 0
      - tile +7.0, top +7.4 (FF); flat +3.2 (FF)

@@ -1,10 +1,13 @@
-Release 1.3: the mended RTL laid out again, the top not yet signed off in one run
-================================================================================
+Release 1.3: the mended RTL laid out again and signed off at both levels
+========================================================================
 
 Release 1.3 holds the RTL mends of record port-defects (``STATUS.IDLE``, the
 port release after a core reset, the matcher's pointers) and the hand-off
 models with sign-off's derates in their check arcs. The layout flow, the
-constraints and the floorplan are those of release 1.2.
+constraints and the floorplan are those of release 1.2. Both levels were laid
+out anew; the top's ECO stage (flow/clos_top/eco.tcl) is part of that flow and
+ran in the build, and no ECO script or metal patch of an earlier release was
+retired, so none stands outside the build.
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of commit
 10a4a12 into an empty build folder. That commit holds the mended RTL, the
@@ -12,14 +15,15 @@ cycle model and the reference traces, but not yet the bench's new runs. Both
 levels were laid out once, and the tile gave ``SIGNOFF PASS``. The top failed
 only its mutant check: the bench of 10a4a12 caught 25 of 30 mutants, one
 short of the bar, and the run ``egress_sweep`` that catches mutants 21 and 26
-came with the bench of 94ee719. At commit 1ddddab, whose sources differ from
-94ee719 only in a placement bad case and records, the top's bench, coverage
-and mutant checks pass in the landing checks (27 of 30 mutants). A whole
-``signoff run --record`` of the top on the same build at that content was
-started four times. Three were ended by the kernel for memory, and the fourth
-had not ended when this record was written, so the top is not signed off in
-one run at this commit. The tile's release run and the hand-off ran on the
-same build as well. No layout step ran more than once.
+came with the bench of 94ee719.
+
+Both levels were then signed off again on the same build at commit f7c46f2,
+whose RTL, constraints and layout flow are those of 10a4a12 and whose bench
+holds the four new runs: ``signoff run --record`` on the tile and then on the
+top gave ``SIGNOFF PASS`` at both levels, and runs/signoff.csv holds their
+figures. ``signoff run --release`` then gave ``SIGNOFF PASS`` with the
+release bars at both levels. No layout step ran more than once. The tile's
+earlier release run, the hand-off and the pictures ran on the same build.
 
 A development build of commit e1bcf34, which holds the same RTL, constraints
 and layout flow, gave byte-identical final DEFs at both levels.
@@ -52,15 +56,21 @@ Steps
      - PASS: every view written, 40 of 40 read-back items, derate comparison
        of all six models, bad cases fail as they must
      - 474
-   * - ``signoff run signoff/clos_top.toml -j 4 --record``, 1ddddab, fourth
-       attempt
-     - not ended: at 3,600 s every check but coverage, mutants and DRC had
-       passed (LVS, slack, IR, routing and gate-level runs among them), and
-       DRC had judged 96 of its 368 windows
-     - -
    * - power-uniform, scan-tile, scan-top, xcheck, checks, virus-report
      - all PASS (scan 16 of 16 and 141 of 141 chains; xcheck on the RTL, synthesized and routed forms; checks PASS with sizes OPEN on its pending row; virus accepted at 0.800)
      - 3,440 (power-uniform), 2, 3, 4, 2,196, 11
+   * - ``signoff run signoff/clos_tile.toml -j 8 --record``, f7c46f2
+     - ``SIGNOFF PASS clos_tile``, 27 checks, record written
+     - 1,423
+   * - ``signoff run signoff/clos_top.toml -j 4 --record``, f7c46f2
+     - ``SIGNOFF PASS clos_top``, 29 checks, record written
+     - 7,055
+   * - ``signoff run signoff/clos_tile.toml -j 6 --release``, f7c46f2
+     - ``SIGNOFF PASS clos_tile``, 28 checks, record 31 of 31
+     - 1,999
+   * - ``signoff run signoff/clos_top.toml -j 4 --release``, f7c46f2
+     - ``SIGNOFF PASS clos_top``, 30 checks, record 32 of 32
+     - 4,937
 
 .. code-block:: text
 
@@ -69,16 +79,33 @@ Steps
      fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
    SIGNOFF PASS clos_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-The clean build's runs overlapped. So that the top's LVS step (35 to 42 GiB)
-did not meet the project checks, the loop of ``make signoff`` was held
-(SIGSTOP and SIGCONT on its shell) while a top sign-off passed its LVS check.
-The kernel ended the second top run three times for memory (exit 137): beside
-the first run's DRC, beside a second tile sign-off, the uniform power run and
-the landing checks, and once more beside the landing checks, where a raised
+   # f7c46f2
+   SIGNOFF PASS clos_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS clos_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS clos_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS clos_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The sign-off runs at f7c46f2 read the same layout as those of 10a4a12 and
+give the same layout figures to the last digit that runs/signoff.csv holds;
+their bench figures add the
+new runs' (``bench_grant_turns_max_wait`` 77 cycles, ``bench_idle_close_ns``
+160 ns at both levels). The top's DRC check ran its deck on 368 of the die's
+1,836 windows, the sample that sign-off draws. The largest process of the
+top's run (its LVS step) held 37.8 GiB; that of the tile's 4.3 GiB.
+
+The runs of the clean build overlapped, and a whole top run was tried four
+times at commit 1ddddab, whose sources read by sign-off equal f7c46f2's. The
+kernel ended three of those runs for memory (exit 137): beside the first
+run's DRC, beside a second tile sign-off, the uniform power run and the
+landing checks, and once more beside the landing checks, where a raised
 ``oom_score_adj`` that was meant for the landing checks alone had been set on
-every process, the top's run too. The fourth attempt ran beside the project
-checks of ``make signoff`` and had passed LVS, slack, IR, routing and the
-gate-level runs when this record was written.
+every process, the top's run too. The fourth was stopped for a landing with
+DRC at 100 of its 368 windows, after LVS, slack, IR, routing and the
+gate-level runs had passed. At f7c46f2 the top's LVS step had the machine to
+itself: the tile's release run and the landing checks started only once the
+top's record run had passed LVS, and the top's release run ran alone. The
+tile's record run had a second routing of the release 1.2 tile beside it (the
+hold-cell comparison below).
 
 Figures
 -------
@@ -124,7 +151,7 @@ Figures
      - 117 to 432 ps (137 to 451)
    * - Mutants
      - 28 of 30, 20 of 20 in control logic
-     - 27 of 30, 20 of 20 (1ddddab)
+     - 27 of 30, 20 of 20 (f7c46f2; 25 of 30 at 10a4a12)
    * - Line and branch coverage
      - 100%, 100% (415 and 112)
      - 100%, 99.3% (547 of 547, 146 of 147)
@@ -240,24 +267,22 @@ were drawn again from this build (the drop maps from the sign-off run of
 What was not run or stays open
 ------------------------------
 
-* No whole sign-off of the top at 1ddddab has ended, so the top is not signed
-  off in one run at release 1.3. Its runs take about two and a half hours,
-  most of it DRC and mutants, and its LVS step holds up to 42 GiB, so it
-  needs the machine to itself. The top was not run with the release bars.
-* The tile's sign-off at 10a4a12 and its release run read the bench of that
-  commit, without the four new runs. The tile's function checks with the new
-  runs (bench, coverage, mutants) passed in the landing checks at 1ddddab; a
-  whole tile sign-off at 1ddddab was started and stopped to give the top's run
-  the memory.
+* The project's checks (flat timing, IR sum, SLVT share, sizes, toggles,
+  power), scan shift, the four-state check, the uniform power run and the
+  hand-off ran on the build at 10a4a12 and 94ee719, not again at f7c46f2.
+  They read the layout, the RTL, the constraints and the power-virus run, none
+  of which changed (sign-off's power at f7c46f2 is again 188.26 mW at the top
+  and 15.78 mW in the tile).
 * The top's global route leaves 7 tracks of overflow (``top-overflow``),
   which detailed routing clears.
 * The tile's hold cells behind ``cl_flit`` and ``eg_flit`` stay over the
-  target (``tile-boundary-holds``).
-* No cell stands in a tile's notch (``notch-cells``). The sign-off command is
-  still version 1.6d, the version that record notch-platform tried, so that
-  item was not tried again.
-* The top's worst slew keeps 0.9 ps under its limit.
-* The landing checks (``make check``) ran on 1ddddab from a clean clone with
-  an empty home folder: 12 passed, 0 failed, in 2,198 s beside the sign-off
-  runs. The later commits change pictures, runs/signoff.csv, the pending list
-  and documents.
+  target (``tile-boundary-holds``), and the rise behind ``eg_flit`` is not
+  traced to its cause.
+* No cell stands in a tile's notch (``notch-cells``). The trial of record
+  notch-platform was run again with sign-off 1.6d and gave the same faults.
+* The top's worst slew keeps 0.9 ps under its limit, and flat hold 3.2 ps.
+* The landing checks (``make check``) ran on 2e56169 from a clean clone with
+  an empty home folder: 12 passed, 0 failed, in 1,485 s, beside the top's
+  DRC. The commits after f7c46f2 add the hold-cell and notch trial targets
+  and scripts, which no sign-off or landing step runs, and change records,
+  runs/signoff.csv, the pending list and documents.
