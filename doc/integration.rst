@@ -453,7 +453,9 @@ The manifest can be checked in the hand-off folder with
 Sign-off status
 ---------------
 
-Release 1.3 is commit f7c46f2. Its layout comes from one clean ``make
+Release 1.3 is commit 4daf350. It adds to f7c46f2, where the sign-off runs
+ran, the figures that they wrote to runs/signoff.csv, trial targets outside
+the build, records and documents. Its layout comes from one clean ``make
 signoff`` of commit 10a4a12, which holds the same RTL, constraints and layout
 flow, and which passed the project's own checks (the size check open on the
 tile's hold cells). On that build ``signoff run`` at f7c46f2 gave ``SIGNOFF

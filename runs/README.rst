@@ -319,7 +319,7 @@ the stage reached. A dash means the stage does not give the figure.
      - -
      - mutants 27 of 30 and 20 of 20 at the top
    * - release-1.3
-     - 10a4a12 (layout), f7c46f2 (sign-off)
+     - 10a4a12 (layout), f7c46f2 (sign-off), 4daf350 (release)
      - both
      - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout (tile SIGNOFF PASS, top SIGNOFF FAIL on mutants with the bench of 10a4a12), ``make handoff`` PASS at 94ee719; on that build at f7c46f2 ``signoff run --record`` SIGNOFF PASS at both levels, ``--release`` PASS at both levels; ``make port-holds`` on the tiles of 1.2 and 1.3
      - tile +4.2, top +28.8 (sign-off, func SS); flat +12.9

@@ -21,7 +21,10 @@ Both levels were then signed off again on the same build at commit f7c46f2,
 whose RTL, constraints and layout flow are those of 10a4a12 and whose bench
 holds the four new runs: ``signoff run --record`` on the tile and then on the
 top gave ``SIGNOFF PASS`` at both levels, and runs/signoff.csv holds their
-figures. ``signoff run --release`` then gave ``SIGNOFF PASS`` with the
+figures, committed as 4daf350, the release commit. That commit adds to
+f7c46f2 the rows of runs/signoff.csv, the trial targets and scripts of this
+record and of record notch-platform, records, documents and the text of two of the project's own rows in
+signoff/pending, which sign-off does not judge. ``signoff run --release`` then gave ``SIGNOFF PASS`` with the
 release bars at both levels. No layout step ran more than once. The tile's
 earlier release run, the hand-off and the pictures ran on the same build.
 
