@@ -284,8 +284,9 @@ What was not run or stays open
 * No cell stands in a tile's notch (``notch-cells``). The trial of record
   notch-platform was run again with sign-off 1.6d and gave the same faults.
 * The top's worst slew keeps 0.9 ps under its limit, and flat hold 3.2 ps.
-* The landing checks (``make check``) ran on 2e56169 from a clean clone with
-  an empty home folder: 12 passed, 0 failed, in 1,485 s, beside the top's
-  DRC. The commits after f7c46f2 add the hold-cell and notch trial targets
-  and scripts, which no sign-off or landing step runs, and change records,
-  runs/signoff.csv, the pending list and documents.
+* The landing checks (``make check``) ran from a clean clone with an empty
+  home folder on 2e56169 (12 passed, 0 failed, in 1,485 s, beside the top's
+  DRC) and on 79dab7d (12 passed, 0 failed, in 1,062 s, alone). The commits
+  after f7c46f2 add the hold-cell and notch trial targets and scripts, which
+  no sign-off or landing step runs, and change records, runs/signoff.csv, the
+  pending list and documents.
