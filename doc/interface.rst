@@ -172,10 +172,11 @@ no accepted flit undelivered, and the configuration in force in the core at
 that sample, the word that its round loaded and the word of the round in
 progress all equal ``CTRL`` and ``PORT_EN`` as they are now held. After
 software clears ``CTRL.NET_EN`` and then reads ``STATUS.IDLE`` as 1 (no
-earlier than 110 ns and, when no cluster presents a flit, at most 160 ns after
-the write, counted between the ``pclk`` edges that end the write and the
-read), no cluster port accepts a flit until ``CTRL.NET_EN`` is set again, and
-the network holds no flit, so a core reset discards nothing.
+earlier than 110 ns after the write when ``CTRL.NET_EN`` had been 1 for at
+least 60 ns, and, when the network holds no flit and no cluster presents one,
+at most 160 ns after it, times counted between the ``pclk`` edges that end the
+accesses), no cluster port accepts a flit until ``CTRL.NET_EN`` is set again,
+and the network holds no flit, so a core reset discards nothing.
 
 APB port
 --------

@@ -247,5 +247,6 @@ Unchecked
 
 Only seed 1 of the draw was run. The reference run replays saturated traffic
 only, because the model's other arrival rules are random in time. The latest
-time at which ``STATUS.IDLE`` reads 1 after ``CTRL.NET_EN`` is cleared (about
-190 ns) is not checked, because the interface gives it as an estimate.
+time at which ``STATUS.IDLE`` reads 1 after ``CTRL.NET_EN`` is cleared was
+not checked, because the interface of that commit gave it only as an estimate
+(about 190 ns).

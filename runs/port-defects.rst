@@ -108,3 +108,9 @@ Not covered
   common slice only.
 * The bench's power-up sequence releases ``rst_n`` about 3 ns before
   ``presetn``, against the interface's power-up rule. Every run starts so.
+* idle_race checks only the earliest ``IDLE`` of 1 after a clear of
+  ``CTRL.NET_EN`` that followed an opening. No run checks the latest time
+  that Gjovik-XBAR interface (section Port enables and idle) gives with the
+  network empty and no cluster presenting: idle_race and idle_disable wait up
+  to 16 rounds (960 ns) for ``IDLE``, and their clusters keep presenting
+  flits.
